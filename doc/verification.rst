@@ -101,6 +101,13 @@ Fronthaul word in the first clk_fh  dropped or passed; fho_data is either zero o
 cycles after rst_fh_n               input of two cycles before, and exact from the fifth
 Unused register bits                read as zero
 OUT_LEVEL 0, 1, 4 and 7             each gives a clean stream without FIFO causes
+Cause pending or in flight when     never reaches IRQ_STATUS, also when the clock of that
+its own domain is reset             domain pauses in its first cycle out of reset
+First entry after rst_smp_n         not before the fourth rising clk_smp edge after the
+                                    release, because the domain reset falls on the second
+                                    and its copy through clk_core and back takes at least
+                                    one period of each clock (Clocking and Resets,
+                                    sections 2 and 4)
 ==================================  ==========================================================
 
 3 Runs
@@ -138,7 +145,11 @@ Run (plusargs)              Checks                                              
                             reset, no cause raised by any reset, IRQ_ENABLE and
                             IRQ_STATUS cleared by rst_apb_n, STREAM_RESTART, the hold of
                             256 entries and kept coefficients after a clk_smp reset, the
-                            first access or entry after each release
+                            first access or entry after each release. IN_OVERFLOW and
+                            OUT_UNDERFLOW pending at rst_smp_n, and FILTER_SWAP pending
+                            and in flight (clk_apb stopped) at rst_core_n, are lost,
+                            with a pause of 200 ns of that domain's clock from its
+                            first cycle out of reset
 +test=reset_sweep           rst_apb_n at every clk_core cycle of a write to NCO_FREQ       DR-5, R2-3
 +verilator+rand+reset+2     (the word is old or new, whole), rst_core_n at every cycle of
                             a core register write and read, rst_core_n and rst_smp_n at
@@ -162,11 +173,19 @@ Run (plusargs)              Checks                                              
 +test=refit_exact           the guard case of tests/cases/rls_refit_guard.hex: two model   DR-8, RLS engine
 +case=...refit_guard.hex    refits that trip the guard, with MODEL_RELOAD, UPDATE_COUNT
                             and kept coefficients
-+test=apb                   reset value, write and read back of every register, byte       Registers
-                            addresses, pslverr on unmapped addresses, read-only registers
++test=apb                   reset value, write and read back of every register, byte       Registers,
+                            addresses, pslverr on unmapped addresses, read-only registers  DR-8, RLS engine
                             and coefficient writes with REFIT_EN set or a refit busy, a
                             refit without updates, fronthaul words against fho_data two
-                            clk_fh cycles later
+                            clk_fh cycles later. Filter-only refits on a zero regressor
+                            with ENERGY_MIN 0. At LAMBDA_SHIFT 0, which is taken as 1,
+                            the guard trips with FILTER_RELOAD after the 18 updates that
+                            take a diagonal entry from a DELTA of 1.0 to saturation. The
+                            next refit starts again from DELTA, swaps with 249 updates
+                            and keeps a model word written since the last model swap. A
+                            stream restart in the middle of a filter block abandons it
+                            without a swap, and the next filter refit reloads from a
+                            full-scale DELTA and trips at its first update word
 ==========================  =============================================================  ====================
 
 The fronthaul check runs in every run that starts its traffic (apb, resets,
@@ -176,40 +195,126 @@ low runs in every cycle of every run after reset.
 4 Results
 =========
 
-The sign-off command's bench check ran the twelve runs on the RTL of commit
-f5ca3b5 with Verilator 5.046: 18 of 18 items passed in 31 s, with
-``bench_msps`` = 265.62. The first runs of the testbench found two faults of
-the RTL, both fixed before that commit: a power-on with all resets released
-together was taken as a stream restart and held the estimate for 256
-entries, and a core-register read that met rst_core_n could complete with
-zero data and no pslverr.
+The figures below come from the sign-off command on the RTL of commit
+3a9e2a5 with Verilator 5.046, with the testbench and the coverage
+exclusions described here.
 
-The mutant check of the sign-off command ran on the same commit. Its result
-is given in the following table.
+4.1 Bench
+---------
 
-=======================  =========  ==========  ================================
-Draw                     Caught     Bar         Survivors
-=======================  =========  ==========  ================================
-30 over all modules      26         26 (85%)    4
-20 in control logic      at least   14 (70%)    2 (one more set aside by the
-                         14                     command's rule)
-=======================  =========  ==========  ================================
+``signoff run signoff/txnc.toml --only lock,design,bench`` passed 18 of 18
+bench items in 47 s, with ``bench_msps`` = 265.62. About 32 s of that is the
+Verilator build, and the twelve runs take 15.1 s together (3.3 s for the
+longest, the workload run). Run one after another from one build on a
+quiet machine, they take 9.1 s, against 8.1 s before the filter refits of
+the apb run and the event-source checks of the resets run were added. The first runs of the testbench found two faults of the RTL, both
+fixed before commit f5ca3b5: a power-on with all resets released together
+was taken as a stream restart and held the estimate for 256 entries, and a
+core-register read that met rst_core_n could complete with zero data and no
+pslverr. From an all-ones start the irq run failed, because irq is high in
+the first clk_apb cycle, before the APB reset has acted, and the run took
+that for an irq with every cause masked. The run now watches irq from the
+release of the resets, and every run passes on the RTL from an all-ones
+start and from random starts. The gate-level check has not yet run the new
+checks on a netlist.
 
-The survivors are listed below. Each still needs a better test.
+4.2 Coverage
+------------
 
-* capture: the choice of the free bank set inverted (u_capture free_set). The
-  two sets hold the same blocks in the other order, which no port shows.
-* coef: a filter apply also applies the model shadows (u_coef apply_model).
-  The model shadows always equal the applied model set when this happens,
-  so no test yet makes them differ.
-* reset synchronizer of clk_smp: first stage stuck at 0, which releases the
-  clk_smp reset one cycle early. The specification does not fix the release
-  cycle, so no run can tell.
-* basis: the saturation of b3 (u_basis cube_i) is never reached, because
-  the terms cannot exceed the 21-bit range for any 16-bit input.
-* engine control: one bit of the operand-busy flag (u_ctrl result_busy) and
-  bit 6 of the model refit count at a stream restart (u_refit
-  sts_model_refits), which needs more than 64 refits.
+``signoff run signoff/txnc.toml --only coverage`` measured all twelve runs
+together. Its figures are given in the following table, beside those of the
+testbench before the filter refits of the apb run and the event-source checks
+of the resets run were added.
+
+==========  ===================  ===================  =====
+Measure     Before               Now                  Bar
+==========  ===================  ===================  =====
+Lines       1691 of 1705, 99.2%  1695 of 1699, 99.8%  90%
+Branches    896 of 909, 98.6%    899 of 905, 99.3%    90%
+==========  ===================  ===================  =====
+
+The new apb checks reach the three points of txnc_rls_refit that no run
+reached before: LAMBDA_SHIFT 0, a guard trip in a filter refit and a stream
+restart during a filter block. Code that no input can reach is left out by
+the exclusions of signoff/txnc.toml, which are listed in the following
+table.
+
+==============  =========================  =========================================
+Module          Point                      Reason
+==============  =========================  =========================================
+txnc_core_regs  state case, default        five states in three bits, leaving reset
+                                           at IDLE
+txnc_core_regs  register write, default    a write reaches only mapped, writable,
+                                           non-coefficient words, each with its own
+                                           item
+txnc_nco_table  index case, default        the NCO folds the phase to an index of
+                                           0 to 256
+txnc_rls_refit  state case, default        nine states in four bits, leaving reset
+                                           at R_IDLE
+==============  =========================  =========================================
+
+Six branch points and four lines are still not reached. The default item
+of the sequencer state in txnc_rls_ctrl (line 429) cannot be reached either,
+since the sequencer has fifteen states in four bits. It is not excluded,
+because an exclusion matches by the text of the line, and the same text
+stands at the default of the operation decode (line 209), which is reached.
+The other five branch points lie in the clamps of txnc_rls_mac: the negative
+clamp of the imaginary part of a result, the negative clamp of the real part
+of a scaled matrix entry, and the clamp of its imaginary part with both of
+its arms. They need a complex gain or an off-diagonal matrix entry at full
+scale, which no run produces. Every guard trip of the runs comes from a
+diagonal entry, which is real and positive.
+
+4.3 Mutants
+-----------
+
+``signoff run signoff/txnc.toml --only mutants`` gave the result in the
+following table.
+
+====================  ======  ========  =========  ======================================
+Draw                  Caught  Bar       Before     Survivors
+====================  ======  ========  =========  ======================================
+30 over all modules   28      26 (85%)  26         capture free_set, basis cube_i
+20 in control logic   18      14 (70%)  18         engine result_busy, REFIT_COUNT bit 6
+                                                   (one more set aside by the command)
+====================  ======  ========  =========  ======================================
+
+Two survivors of the earlier draw are now caught. A filter apply that also
+applies the model shadows (u_coef apply_model) fails the apb run, in which a
+model word written after the last model refit must survive a filter swap.
+The first stage of the clk_smp reset synchronizer stuck at 0 releases the
+domain one edge early and fails the resets run, which takes no entry before
+the fourth rising edge after a release of rst_smp_n.
+
+The remaining survivors are not caught, for the reasons below.
+
+* capture, cap_last_set inverted in the choice of the free set
+  (u_capture free_set). The engine releases its bank set before it asks for
+  the next block, so both sets are free whenever a block starts. Which of
+  them is filled cannot be seen at any port.
+* basis, the clamp of b3 (u_basis cube_i). With xr within 16 bits, e is at
+  most 2^18, b3 at most 2^18 and b5 at most 2^19 in magnitude, so sat21
+  never clamps b3 or b5 and the clamp logic has no effect.
+* engine control, op_operand dropped from result_busy (u_ctrl). The flag is
+  used only while the engine waits for an energy. The energy operations, at
+  least eight, enter the pipeline back to back, so whenever op_operand holds
+  one, the stage before or after it holds another, and the flag does not
+  change. The command's proof did not finish within its time.
+* engine control, bit 6 of the model refit count held at 0 at a stream
+  restart (u_refit sts_model_refits). It shows only after 64 model refits,
+  about 0.8 ms of simulated time, which the run-time budget does not allow.
+
+A stuck second stage of a txnc_reset_copy instance makes some run fail, at
+either value and for all eight instances. This was checked outside the
+sign-off command, on a copy of the RTL in which each copy output was forced
+in turn, since the command draws only one of these mutants. The two copies
+that clear an event source (core_reset_apb_core and smp_reset_apb_smp) are
+the hard ones. Stuck at 0,
+they leave pending causes in the source, but the source sends them straight
+after its release, while the APB side still ignores it. The resets run
+therefore pauses the clock of that domain for 200 ns from its first cycle
+out of reset, so that a cause left in the source would arrive after the APB
+side has stopped ignoring it.
 
 5 Four-state check
 ==================
@@ -247,4 +352,6 @@ The following are not checked by these runs:
 * the hold that ends with a model swap after a clk_smp reset with REFIT_EN
   set;
 * clock frequencies other than the specified ones, apart from the capacity
-  run.
+  run;
+* the release edge of each domain reset, apart from the earliest entry
+  after rst_smp_n.

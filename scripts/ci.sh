@@ -26,6 +26,7 @@ step() {
 
 # Function
 step function   signoff run signoff/txnc.toml --only lock,design,bench,mutants --out build/signoff/function
+step coverage   signoff run signoff/txnc.toml --only coverage --out build/signoff/coverage
 step x_check    bash scripts/x_check.sh
 
 # Flow through global placement, then its checks

@@ -74,3 +74,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after floorplan; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "txnc_core_regs"
+text   = ["default: begin"]
+reason = "the handshake state has five codes in three bits and leaves reset at IDLE, so no input reaches the other three"
+
+[[coverage.exclude]]
+module = "txnc_core_regs"
+text   = ["default: ;"]
+reason = "a register write is made only to a mapped, writable, non-coefficient word, and every such word has its own case item"
+
+[[coverage.exclude]]
+module = "txnc_nco_table"
+text   = ["default: value = 15'd0;"]
+reason = "the NCO folds the phase to an index of 0 to 256, so no index above 256 reaches the table"
+
+[[coverage.exclude]]
+module = "txnc_rls_refit"
+text   = ["default: begin"]
+reason = "the refit sequence has nine states in four bits and leaves reset at R_IDLE, so no input reaches the other seven codes"

@@ -380,6 +380,7 @@ module txnc_tb;
     if (release_smp) rst_smp_n = 1'b1;
     u_stream.zero_check   = 1'b1;
     u_fronthaul.checking  = 1'b1;
+    irq_seen              = 1'b0;
     wait_apb(2);
     read_depth();
   endtask
@@ -432,6 +433,31 @@ module txnc_tb;
   // ===========================================================================
   // Run: apb
   // ===========================================================================
+  // Updates of a zero regressor before a diagonal entry of DELTA saturates.
+  // Each update scales the entry by 1 + 2^-s, and a filter block has 249
+  // update words.
+  function automatic int wind_up_updates(longint delta, int shift);
+    longint entry;
+    int     updates;
+    entry   = delta;
+    updates = 0;
+    while (updates < 249) begin
+      entry = entry + (entry >>> shift);
+      if (entry > 64'h7FFF_FFFF) break;
+      updates++;
+    end
+    return updates;
+  endfunction
+
+  // One filter refit. REFIT_EN is cleared once it is busy, so it finishes
+  // and no other starts.
+  task automatic filter_refit();
+    reg_write(ADDR_CTRL, CTRL_REFIT_EN | CTRL_MODE_FILTER);
+    wait_field(ADDR_STATUS, 32'h3, 32'h3, 100, "filter refit busy");
+    reg_write(ADDR_CTRL, CTRL_MODE_FILTER);
+    wait_field(ADDR_STATUS, 32'h1, 32'h0, 3000, "filter refit finishes");
+  endtask
+
   task automatic run_apb();
     logic [31:0] data;
     logic [31:0] value;
@@ -533,6 +559,56 @@ module txnc_tb;
     model_coef[1] = 32'h0BAD_F00D;
     reg_write(ADDR_MODEL_COEF + 12'h4, model_coef[1]);
     expect_coefficients("coefficient write after the refit");
+
+    // Filter refits on a zero regressor. The reference is zero, so every
+    // word from 7 on updates with u = 0 and only scales the matrix. LAMBDA_SHIFT
+    // 0 is taken as 1, so the diagonal grows by half each word until it
+    // saturates and trips the guard.
+    reg_write(ADDR_ENERGY_MIN, 32'h0);
+    reg_write(ADDR_LAMBDA_SHIFT, 32'h0);
+    clear_causes();
+    filter_refit();
+    $display("note: a zero regressor trips the filter guard after %0d updates at LAMBDA_SHIFT 0",
+             wind_up_updates(32'h0010_0000, 1));
+    expect_causes(32'h1 << CAUSE_FILTER_RELOAD, "filter refit wound up at LAMBDA_SHIFT 0");
+    reg_expect(ADDR_UPDATE_COUNT, 32'(wind_up_updates(32'h0010_0000, 1)), 32'hFFFF,
+               "UPDATE_COUNT of a filter refit wound up at LAMBDA_SHIFT 0");
+    reg_expect(ADDR_REFIT_COUNT, 32'h1, '1, "REFIT_COUNT after a filter guard trip");
+    expect_coefficients("coefficients kept by a filter guard trip");
+
+    // The trip marks the filter matrix for reload, so the next filter refit
+    // starts again from DELTA and swaps. The model words, which differ from
+    // those of the last model refit, must stay as written.
+    reg_write(ADDR_LAMBDA_SHIFT, 32'h8);
+    clear_causes();
+    filter_refit();
+    expect_causes(32'h1 << CAUSE_FILTER_SWAP, "filter refit after a guard trip");
+    reg_expect(ADDR_UPDATE_COUNT, 32'd249, 32'hFFFF, "UPDATE_COUNT of a filter refit with ENERGY_MIN 0");
+    reg_expect(ADDR_REFIT_COUNT, 32'h0001_0001, '1, "REFIT_COUNT after a filter swap");
+    expect_coefficients("coefficients after a filter swap on a zero regressor");
+
+    // A stream restart in the middle of a filter block abandons it and marks
+    // the filter matrix for reload. DELTA at full scale then makes the next
+    // filter refit trip at its first update word, which a matrix kept from
+    // the abandoned block would not.
+    reg_write(ADDR_DELTA, 32'h7FFF_FFFF);
+    clear_causes();
+    reg_write(ADDR_CTRL, CTRL_REFIT_EN | CTRL_MODE_FILTER);
+    wait_field(ADDR_STATUS, 32'h3, 32'h3, 100, "filter refit busy");
+    wait_ns(6000);
+    @(negedge clk_smp);
+    rst_smp_n = 1'b0;
+    wait_ns(100);
+    @(negedge clk_smp);
+    rst_smp_n = 1'b1;
+    wait_stream_up();
+    reg_write(ADDR_CTRL, CTRL_MODE_FILTER);
+    wait_field(ADDR_STATUS, 32'h1, 32'h0, 3000, "filter refit after the restart finishes");
+    expect_causes((32'h1 << CAUSE_STREAM_RESTART) | (32'h1 << CAUSE_FILTER_RELOAD),
+                  "filter block cut by a stream restart, then a reload from full-scale DELTA");
+    reg_expect(ADDR_UPDATE_COUNT, 32'h0, 32'hFFFF, "UPDATE_COUNT of a refit from full-scale DELTA");
+    reg_expect(ADDR_REFIT_COUNT, 32'h0001_0001, '1, "REFIT_COUNT after an abandoned filter refit");
+    expect_coefficients("coefficients after an abandoned filter refit");
 
     // Fronthaul runs throughout
     wait_fh(200);
@@ -792,8 +868,11 @@ module txnc_tb;
     u_stream.align(floor, u_stream.SB_LOCKED);
   endtask
 
-  // rst_smp_n alone for its minimum length, released on a clk_smp edge with
-  // an entry at the port in the first cycle after it
+  // rst_smp_n alone for its minimum length, released 1 ns after a falling
+  // clk_smp edge with an entry at the port in the first cycle after it. The
+  // domain reset falls on the second rising edge, and each copy of it takes
+  // at least one period of its clock, so the sample FIFO half is stopped
+  // through the third rising edge and no entry before the fourth is taken.
   task automatic smp_reset_alone(logic [31:0] control, logic [31:0] causes_before);
     longint start_ps;
     longint release_cycle;
@@ -809,17 +888,37 @@ module txnc_tb;
     reg_expect(ADDR_STATUS, 32'h0, 32'h8, "STATUS stream up during rst_smp_n");
     reg_expect(ADDR_CTRL, control, '1, "CTRL during rst_smp_n");
     while (longint'($realtime / 1ps) < start_ps + 100000) @(negedge clk_smp);
+    wait_ns(1);
     rst_smp_n             = 1'b1;
     release_cycle         = u_stream.cycle;
     u_stream.expect_quiet = 1'b0;
     realign(release_cycle, HOLD_ENTRIES, control[0]);
     wait_aligned("after rst_smp_n");
+    $display("note: the first entry after rst_smp_n is taken on rising edge %0d after its release",
+             u_stream.entry_zero - release_cycle + 1);
+    check(u_stream.entry_zero >= release_cycle + 3,
+          $sformatf("entry of rising edge %0d after rst_smp_n taken", u_stream.entry_zero - release_cycle + 1));
     reg_expect(ADDR_STATUS, 32'hC, 32'hC, "STATUS estimate held after rst_smp_n");
     expect_causes(causes_before | (32'h1 << CAUSE_STREAM_RESTART), "STREAM_RESTART after rst_smp_n");
     expect_coefficients("coefficients kept through rst_smp_n");
     reg_expect(ADDR_CTRL, control, '1, "CTRL kept through rst_smp_n");
     wait_smp(HOLD_ENTRIES + 100);
     reg_expect(ADDR_STATUS, 32'h8, 32'hC, "STATUS hold released after 256 entries");
+  endtask
+
+  // Stop clk_core or clk_smp for 200 ns from the edge on which its domain
+  // reset falls, the second rising edge after the release of the port
+  task automatic pause_after_release(bit core);
+    if (core) begin
+      repeat (2) @(posedge clk_core);
+      core_enable = 1'b0;
+    end else begin
+      repeat (2) @(posedge clk_smp);
+      smp_enable = 1'b0;
+    end
+    wait_ns(200);
+    core_enable = 1'b1;
+    smp_enable  = 1'b1;
   endtask
 
   task automatic run_resets();
@@ -957,6 +1056,61 @@ module txnc_tb;
       expect_core_reset_values("core register after resets together");
       if (pass == 1) reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after resets together");
     end
+
+    // rst_smp_n with sample events pending. A stop of clk_core fills the
+    // input FIFO and empties the output FIFO, so IN_OVERFLOW and
+    // OUT_UNDERFLOW are raised in every clk_smp cycle when the reset asserts.
+    // Causes that reached IRQ_STATUS before the APB side saw the reset are
+    // cleared while it is held, and none may follow its release. clk_smp
+    // pauses in the cycle in which its domain leaves reset, so that whatever
+    // the event source still held would be sent only after the APB side has
+    // stopped ignoring it.
+    wait_smp(100);
+    @(negedge clk_smp);
+    u_stream.stop();
+    core_enable = 1'b0;
+    wait_smp(20);
+    start_ps  = longint'($realtime / 1ps);
+    rst_smp_n = 1'b0;
+    wait_ns(5);
+    core_enable = 1'b1;
+    wait_ns(55);
+    clear_causes();
+    wait_until_ps(start_ps + 100000);
+    @(negedge clk_smp);
+    rst_smp_n = 1'b1;
+    pause_after_release(1'b0);
+    release_cycle = u_stream.cycle;
+    realign(release_cycle, HOLD_ENTRIES, 1'b0);
+    wait_aligned("after rst_smp_n with sample events pending");
+    wait_smp(60);
+    expect_causes(32'h1 << CAUSE_STREAM_RESTART, "sample events pending at rst_smp_n are lost");
+
+    // rst_core_n with core events pending. clk_apb stops while filter refits
+    // without updates run, so that the first FILTER_SWAP stays in flight and
+    // the next ones wait as pending. clk_apb restarts once the core is in
+    // reset, and clk_core pauses as clk_smp did above. A stop of clk_core
+    // can drop input entries, so IN_OVERFLOW is not checked.
+    clear_causes();
+    reg_write(ADDR_ENERGY_MIN, '1);
+    reg_write(ADDR_CTRL, CTRL_REFIT_EN | CTRL_MODE_FILTER);
+    wait_field(ADDR_STATUS, 32'h1, 32'h1, 100, "filter refit busy");
+    @(negedge clk_apb);
+    apb_enable = 1'b0;
+    wait_ns(20000);
+    start_ps   = longint'($realtime / 1ps);
+    rst_core_n = 1'b0;
+    u_stream.stop();
+    wait_ns(5);
+    apb_enable = 1'b1;
+    wait_until_ps(start_ps + 100000);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    pause_after_release(1'b1);
+    wait_core_ready();
+    wait_apb(20);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, CAUSE_MASK & ~(32'h1 << CAUSE_IN_OVERFLOW),
+               "core events pending or in flight at rst_core_n are lost");
     check(u_stream.checks > 2000, "resets compared too few outputs");
   endtask
 
