@@ -2,39 +2,126 @@
 # ==============================================================================
 # x_check.sh : four-state Icarus check of the outputs after reset
 # ==============================================================================
-# The clean run must pass, and a run with unknown receive samples must fail, so
-# the check is seen to catch an unknown output every time it runs.
+# Without an argument the RTL is checked. "netlist PATH" checks the netlist
+# of a database (.odb) or a netlist file (.v), the routed database by
+# default. The clean run must pass, and a run with unknown receive samples
+# must fail, so the check is seen to catch an unknown output every time it
+# runs.
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${X_CHECK_BUILD:-$root/build/x_check}
+mode=${1:-rtl}
+build=$(realpath -ms "${X_CHECK_BUILD:-$root/build/x_check}")
+kit_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+limit=${X_CHECK_TIMEOUT:-1800}
+
+fail() {
+  echo "x_check: $*"
+  echo "X_CHECK FAIL"
+  exit 1
+}
+
+command -v iverilog > /dev/null || fail "iverilog not found"
+command -v timeout > /dev/null || fail "timeout not found"
+for group in AO INVBUF OA SIMPLE SEQ; do
+  ls "$kit_dir"/asap7sc7p5t_${group}_RVT_*.v > /dev/null 2>&1 || fail "kit $group cell models not found in $kit_dir"
+done
+case $mode in
+  rtl)
+    ;;
+  netlist)
+    design=$(realpath -ms "${2:-$root/build/flow/results/asap7/txnc/base/6_final.odb}")
+    build=$build/netlist
+    [ -f "$design" ] || fail "$design not found"
+    ;;
+  *)
+    fail "unknown mode $mode, rtl or netlist expected"
+    ;;
+esac
 mkdir -p "$build"
 cd "$root"
 
-command -v iverilog > /dev/null || { echo "x_check: iverilog not found"; echo "X_CHECK FAIL"; exit 1; }
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-[ -f "$kit" ] || { echo "x_check: kit cell models not found at $kit"; echo "X_CHECK FAIL"; exit 1; }
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
 
-# Packages first, then the design, the macro models and the clock-gate cell
-packages=$(ls rtl/*_pkg.sv 2>/dev/null)
-sources=$(ls rtl/*.sv rtl/mem/*.sv rtl/mem/model/*.sv | grep -v '_pkg\.sv$')
-iverilog -g2012 -o "$build/x_check.vvp" -s txnc_x_check_tb \
-  $packages $sources tb/txnc_x_check_tb.sv "$kit" > "$build/compile.log" 2>&1
-if [ $? -ne 0 ]; then
-  grep -v "sorry:\|Timing checks are not supported" "$build/compile.log" | head -20
-  echo "X_CHECK FAIL"
-  exit 1
+if [ "$mode" = rtl ]; then
+
+  # Packages first, then the design, the macro models and the clock-gate cell
+  packages=$(ls rtl/*_pkg.sv 2>/dev/null)
+  sources="$packages $(ls rtl/*.sv rtl/mem/*.sv rtl/mem/model/*.sv | grep -v '_pkg\.sv$')"
+  sources="$sources $kit_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
+else
+
+  # Netlist written from the database
+  case $design in
+    *.odb)
+      command -v openroad > /dev/null || fail "openroad not found"
+      printf 'read_db %s\nwrite_verilog %s\n' "$design" "$build/txnc.v" > "$build/write_netlist.tcl"
+      timeout 600 openroad -no_splash -no_init -threads 1 -exit "$build/write_netlist.tcl" \
+        > "$build/write_netlist.log" 2>&1 || fail "netlist not written from $design, see $build/write_netlist.log"
+      ;;
+    *.v)
+      cp "$design" "$build/txnc.v"
+      ;;
+    *)
+      fail "$design is neither a database nor a netlist"
+      ;;
+  esac
+  echo "x_check: netlist of $design"
+
+  # The kit has RVT models only. The LVT and SLVT cells have the same
+  # function, so the models are renamed for each flavour. Every flop output
+  # gets 10 ps, because in a zero-delay simulation a flop behind a deeper
+  # clock tree would otherwise sample its neighbour's new value. The timing
+  # sections go, since Icarus runs no timing checks and their condition gates
+  # nearly double the run time, and the delayed inputs become the pins.
+  (
+    for flavour in R L SL; do
+      for group in AO INVBUF OA SIMPLE SEQ; do
+        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+            -e 's/^\(\s*\)buf (\(QN\?\),/\1buf #0.01 (\2,/' "$kit_dir"/asap7sc7p5t_${group}_RVT_*.v |
+          awk '/^[ \t]*\/\/ Timing/ { timing = 1 }
+               timing && /endmodule/ { exit 1 }
+               timing { if (/endspecify/) timing = 0; next }
+               { gsub(/delayed_/, ""); print }' || exit 1
+      done
+    done
+    cat "$kit_dir/empty.v"
+  ) > "$build/cells.v" || fail "kit cell models not prepared"
+  sources="$build/cells.v $build/txnc.v $(ls rtl/mem/model/*.sv)"
+
 fi
 
-# Clean run
-vvp -n "$build/x_check.vvp" > "$build/clean.log" 2>&1
+iverilog -g2012 -o "$build/x_check.vvp" -s txnc_x_check_tb $sources tb/txnc_x_check_tb.sv \
+  > "$build/compile.log" 2>&1
+if [ $? -ne 0 ]; then
+  grep -v "sorry:\|Timing checks are not supported" "$build/compile.log" | head -20
+  fail "$mode does not compile"
+fi
+
+# ------------------------------------------------------------------------------
+# Clean run and run with unknown receive samples, side by side
+# ------------------------------------------------------------------------------
+
+start=$(date +%s)
+timeout "$limit" vvp -n "$build/x_check.vvp" > "$build/clean.log" 2>&1 &
+clean_job=$!
+timeout "$limit" vvp -n "$build/x_check.vvp" +fault=xinput > "$build/fault.log" 2>&1 &
+fault_job=$!
+wait $clean_job
+clean_status=$?
+wait $fault_job
+fault_status=$?
+[ $clean_status -ne 124 ] && [ $fault_status -ne 124 ] || fail "$mode run timed out after $limit s"
+seconds=$(($(date +%s) - start))
+
 grep "^X_CHECK" "$build/clean.log"
 clean=$(tail -n 5 "$build/clean.log" | grep -c "^X_CHECK PASS$")
-
-# Run with unknown receive samples
-vvp -n "$build/x_check.vvp" +fault=xinput > "$build/fault.log" 2>&1
 faulty=$(grep -c "^X_CHECK FAIL$" "$build/fault.log")
 echo "x_check: the run with unknown rx_i $([ "$faulty" -eq 1 ] && echo failed as it must || echo was not caught)"
+echo "x_check: $mode, $seconds s"
 
 if [ "$clean" -eq 1 ] && [ "$faulty" -eq 1 ]; then
   echo "X_CHECK PASS"

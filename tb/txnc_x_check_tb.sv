@@ -85,6 +85,10 @@ module txnc_x_check_tb;
   // ---------------------------------------------------------------------------
   // Checks from the end of reset on
   // ---------------------------------------------------------------------------
+  // scan_out is left out. In the stitched netlist each bit follows the last
+  // flop of its chain, which can be a data register without reset (in the
+  // engine, for example), and the scan shift simulation checks it instead.
+
   // With +fault=xinput the receive samples are unknown, which must fail
   string fault;
   bit    checking = 1'b0;
@@ -113,7 +117,6 @@ module txnc_x_check_tb;
       if ($isunknown(apb_pslverr)) report("apb_pslverr", apb_pslverr);
       if ($isunknown(apb_prdata)) report("apb_prdata", apb_prdata);
       if ($isunknown(irq)) report("irq", irq);
-      if ($isunknown(scan_out)) report("scan_out", scan_out);
     end
   end
 
