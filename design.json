@@ -23,8 +23,11 @@
     "rtl/txnc_reset_copy.sv",
     "rtl/txnc_reset_sync.sv",
     "rtl/txnc_rls.sv",
+    "rtl/txnc_rls_copy.sv",
     "rtl/txnc_rls_ctrl.sv",
     "rtl/txnc_rls_mac.sv",
+    "rtl/txnc_rls_mult.sv",
+    "rtl/txnc_rls_range.sv",
     "rtl/txnc_rls_recip.sv",
     "rtl/txnc_rls_refit.sv",
     "rtl/txnc_rls_vectors.sv",

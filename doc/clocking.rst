@@ -34,11 +34,36 @@ clk_apb    10000        rst_apb_n    APB slave, IRQ_STATUS, IRQ_ENABLE,
                                      RESET_STATE, event receivers
 =========  ===========  ===========  =========================================
 
+1.1 Clock gates
+---------------
+
 Clock gates are kit integrated clock gates (ICGx1_ASAP7_75t_R) behind the
 wrapper txnc_clock_gate. They stop the engine while it is idle, the capture
 path while it is not capturing and the coefficient shadows while no write is
 pending. The test enable of every gate is driven by scan_en, so all clocks run
 free in the shift mode.
+
+A macro clock pin with a scheduled offset has a gate of its own, beside the
+gate of its unit and with the same enable. The clock tree drives the CLK pin
+of such a gate from a tree net that arrives early enough for the offset,
+which a pin behind the unit gate cannot reach. The basis gates also open for
+engine reads, because the basis banks are read while the capture gate is
+closed. The gates of clk_core are listed in the following table.
+
+====================================  ===============================  ==================================  ===========
+Gate instance                         Enable                           Clocks                              Offset (ps)
+====================================  ===============================  ==================================  ===========
+u_rls/u_gate                          engine on, or core reset         engine registers, wclk of both      0
+                                                                       matrix macros
+u_rls/u_gate_model_read               engine on, or core reset         rclk of u_rls/u_model_matrix        -100
+u_rls/u_gate_filter_read              engine on, or core reset         rclk of u_rls/u_filter_matrix       -100
+u_capture/u_gate                      capture armed or writing, or     capture write registers             0
+                                      core reset
+u_capture/gen_set[s].u_gate_basis     capture gate enable, or engine   clk of basis bank s                 -80
+                                      read
+u_coef/gen_model_shadow[w].u_gate     shadow write of model word w     model shadow word w                 0
+u_coef/gen_filter_shadow[w].u_gate    shadow write of filter word w    filter shadow word w                0
+====================================  ===============================  ==================================  ===========
 
 2 Synchronizers
 ===============

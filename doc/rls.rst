@@ -274,13 +274,16 @@ A(min(i, j), max(i, j)) for j = 0 to N - 1, so every stored off-diagonal
 entry is read twice, once for g_i and once, conjugated, for g_j.
 
 The update pass (step 9) reads each stored entry once in address order,
-A = 0 to N(N + 1)/2 - 1, and writes it back exactly seven cycles after its
-read. The engine presents a write address in the seventh cycle after the
-cycle in which it presented the read address of that entry.
+A = 0 to N(N + 1)/2 - 1, and writes it back exactly eight cycles after its
+read. The engine presents a write address in the eighth cycle after the
+cycle in which it presented the read address of that entry. The eight cycles
+are the pipeline of section 6.1. The register of the selected operands adds
+a stage ahead of the pre-adders, because the read data and the vector
+multiplexers leave no time for the pre-adders in the same cycle.
 
 The gain pass of the next update word can start in the cycle after the last
 read of the update pass, and it never reads an entry whose write is still in
-flight. The entries in flight then are the last seven of the update pass,
+flight. The entries in flight then are the last eight of the update pass,
 which lie in rows N - 4 to N - 1. The first N reads of the gain pass are row
 0, and row 0 is never one of them because N >= 8. The gain pass reaches row 1
 after N >= 8 cycles, when the last write has landed. Within one pass every
@@ -294,43 +297,83 @@ flight.
 6.1 Multiply-accumulate unit
 ----------------------------
 
-The MAC forms (a + jb)(c + jd) with three multipliers of 32 by 33 bits,
+The MAC forms (a + jb)(c + jd) with three multipliers of 32 by 33 bits. The
+conjugation of either operand and the sign of the accumulation (minus for the
+error and matrix steps) are folded into the three multiplier operands, so
+that the products are only ever added:
 
-   m1 = c (a + b), m2 = a (d - c), m3 = b (c + d),
-   re = m1 - m3, im = m1 + m2,
+   m1 = c (+-a +-b), m2 = a (+-c +-d), m3 = b (+-c +-d),
+   re = m1 + m3, im = m1 + m2.
 
-where conjugation of either operand is folded into the pre-adders. It is
-pipelined as given in the following table, for an operation whose addresses
-are presented in cycle t.
+Without conjugation and with a plus sign the operands are a + b, d - c and
+-(c + d). A negated term enters its pre-adder inverted, with +1 on the carry
+input. When both terms of an operand are negated, the second +1 is added in
+the multiplier as one more row holding the multiplicand.
+
+Each multiplier is a carry-save tree of Baugh-Wooley partial products, and it
+leaves its product as a sum row and a carry row of 72 bits, exact modulo
+2^72. The combine reduces the four rows of re and of im to two each, and the
+accumulator adds these rows and its base (the aligned addend for the first
+product of a sum, the accumulator otherwise) with one carry-save level and
+one carry-propagate add. The accumulator is a plain 72-bit register, so its
+loop closes in one cycle. It has no enable, because the products of a sum
+arrive in consecutive cycles and only the last one is read. Every select of
+the accumulator and of the shift stage is decoded a cycle ahead from the
+operation word, in one register copy for each slice of the datapath, and
+every multiplier operand is registered twice, one copy for each half of its
+partial products. The vector registers take their operand selects and write
+enables in the same way, decoded one stage ahead with one copy for each
+32-bit word, so that no control net drives more than one word. The shift
+stage forms each result twice, one copy for the gain, error and energy
+registers and one for the coefficient and regressor registers, and each
+saturation check of a shifted field is a separate balanced tree.
+
+The MAC is pipelined as given in the following table, for an operation whose
+addresses are presented in cycle t.
 
 =====  =======================================================================
 Cycle  Work
 =====  =======================================================================
 t - 1  capture read request, for a regressor operation
-t      addresses to the matrix macro and indices of the vector registers
-t + 1  macro read data and vector operands through the pre-adders (33 bits)
-t + 2  three multipliers, each split at bit 16 of its 33-bit operand into
-       two 32 by 17 products
-t + 3  halves summed, re and im formed
-t + 4  accumulator, 72 bits, one-cycle loop: acc = addend or acc, plus or
-       minus the product
-t + 5  right shift and saturation to 32 bits, saturation flags
-t + 6  1 + 2^-s scaling of a matrix entry, write data register
-t + 7  write address and data presented to the macro
+t      addresses to the matrix macro, vector selects decoded
+t + 1  macro read data and vector operands selected and registered, with the
+       negation flags of the operation
+t + 2  three pre-adders of 33 bits
+t + 3  three carry-save multipliers
+t + 4  re and im reduced to two rows each
+t + 5  accumulator, 72 bits, one-cycle loop
+t + 6  right shift and saturation to 32 bits, saturation flags, and for a
+       matrix entry T and T >>> s
+t + 7  T + (T >>> s) with saturation, write data register
+t + 8  write address and data presented to the macro
 =====  =======================================================================
 
-A result is in its vector register from cycle t + 6, so an operation that
-uses it can be presented from cycle t + 5 on. The addend of a sum (lambda, d,
+A result is in its vector register from cycle t + 7, so an operation that
+uses it can be presented from cycle t + 6 on. The addend of a sum (lambda, d,
 w_j or a matrix entry) travels with the first product of the sum. The
 accumulator of 72 bits holds every sum exactly at M = 5.
+
+T >>> s is taken from the accumulator beside T. An unsaturated T equals bits
+55 to 24 of the accumulator, so T >>> s equals bits 24 + s + 31 to 24 + s,
+and a saturated T gives the limit shifted by s. The 1 + 2^-s scaling is then
+a single 33-bit add.
+
+The guard checks of the gain and alpha steps are taken from the accumulator
+with the fixed shift of their step and registered, so they reach the
+sequencer in cycle t + 7. The saturation check of the gain k step stays in
+cycle t + 6, because the sequencer decides on the matrix pass after the last
+coefficient operation, only N cycles after the last gain k operation, and N
+is 8 for a filter refit.
 
 6.2 Reciprocal
 --------------
 
 r = floor(2^49 / alpha) is formed by a restoring divider that retires two
-quotient bits per cycle and starts as soon as alpha leaves the MAC. For
-alpha >= lambda >= 0.5 the quotient is below 2^31, so the remainder starts
-at 2^17 and 32 quotient bits take 16 cycles.
+quotient bits per cycle and starts as soon as alpha leaves the MAC. Each
+cycle compares 4 R with D, 2 D and 3 D at once and takes the largest digit
+that leaves a remainder of at least zero, so no subtraction waits for
+another. For alpha >= lambda >= 0.5 the quotient is below 2^31, so the
+remainder starts at 2^17 and 32 quotient bits take 16 cycles.
 
 6.3 Clocks and memories
 -----------------------
@@ -338,33 +381,31 @@ at 2^17 and 32 quotient bits take 16 cycles.
 The engine runs on clk_core through its own clock gate (txnc_clock_gate, test
 enable on scan_en). The gate is open while the engine reloads a matrix,
 processes a block or writes out coefficients. The control that waits for a
-capture, a swap or a new refit stays on the ungated clock. Both macro clocks
-(wclk and rclk) come from the gated clock. The flow gives rclk of both
-matrix macros a scheduled offset of -100 ps, so the read data have about
-600 ps after the derated 240 ps access to reach the pre-adders. The basis
-reads come through the capture unit, which registers them, two cycles after
-the request.
+capture, a swap or a new refit stays on the ungated clock. The write clock of
+both matrix macros comes from the engine gate. Each read clock has a gate of
+its own with the same enable (u_gate_model_read, u_gate_filter_read), so that
+the clock tree can give rclk its scheduled offset of -100 ps. The read data
+then have about 600 ps after the derated 240 ps access to reach the operand
+registers. The basis reads come through the capture unit, which registers
+them, two cycles after the request.
 
 6.4 Size
 --------
 
-The engine was synthesized on its own with Yosys, with Booth multipliers and
-a plain mapping to the RVT cells of the kit. The figures are given in the
-following table. They are estimates, since the flow maps with its own
-settings and the macros are counted as one instance each.
+The figures of the engine from the flow's synthesis at the slow corner are
+given in the following table. The units keep their own modules there, and
+each macro counts as one instance outside these figures.
 
-==================================  ===========  ============
-Part                                Cells        Flops
-==================================  ===========  ============
-MAC, shift and scaling              18,500       1,092
-Vector registers and operands       16,900       3,200
-Sequencer                           1,350        337
-Reciprocal                          770          103
-Refit sequence                      410          99
-Engine, flattened                   37,300       4,827
-==================================  ===========  ============
-
-The cell area of the engine is about 4,470 um2, of which 39% is in flops.
+==================================  ===========  ============  ===========
+Part                                Cells        Flops         Area (um2)
+==================================  ===========  ============  ===========
+MAC, shift and scaling              26,729       1,906         3,483
+Vector registers and operands       18,773       3,539         2,366
+Sequencer                           1,398        359           190
+Reciprocal                          1,777        103           206
+Refit sequence                      585          99            70
+Engine, with gates and copies       49,437       6,011         6,332
+==================================  ===========  ============  ===========
 
 7 Cycle budget
 ==============
@@ -380,14 +421,14 @@ table.
 ==================================  =================  ==============
 Word                                Model, M = 4       Filter
 ==================================  =================  ==============
-update word                         306                148
-word without update (energy low)    44                 17
+update word                         306                149
+word without update (energy low)    45                 18
 ==================================  =================  ==============
 
 A model update word takes N^2 + 5N + 24 + N(N + 1)/2 cycles, and the MAC
-never waits. A filter update word takes N^2 + 5N + N(N + 1)/2 + 8 cycles,
-one for the capture read and seven waiting for the divider. A word without
-update takes its regressor and energy operations and eight cycles for the
+never waits. A filter update word takes N^2 + 5N + N(N + 1)/2 + 9 cycles,
+one for the capture read and eight waiting for the divider. A word without
+update takes its regressor and energy operations and nine cycles for the
 energy to leave the pipeline. The block totals, from the start of processing
 to the last matrix write, are given in the following table for a block in
 which every word updates. They were measured in simulation of the RTL.
@@ -395,8 +436,8 @@ which every word updates. They were measured in simulation of the RTL.
 ==================  ===========  ==================
 Block               Cycles       Time at 1.0625 GHz
 ==================  ===========  ==================
-Model, M = 4        75,379       70.9 us
-Filter              36,887       34.7 us
+Model, M = 4        75,382       70.9 us
+Filter              37,138       35.0 us
 ==================  ===========  ==================
 
 A refit adds the capture of 256 entries (at least 1,024 cycles), the matrix

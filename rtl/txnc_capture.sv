@@ -146,15 +146,30 @@ module txnc_capture (
   logic [127:0] basis_rdata [2];
   logic [63:0]  outrx_rdata [2];
 
+  // Each basis bank clock has its own gate, so that the clock tree can drive
+  // it from an earlier point for its offset. The gate is open while the
+  // capture gate is, and while the engine reads.
+  logic basis_enable;
+
+  assign basis_enable = capture_enable || eng_rd_en;
+
   for (genvar set = 0; set < 2; set++) begin : gen_set
     logic       bank_ce;
     logic [7:0] bank_addr;
+    logic       basis_clk;
 
     assign bank_ce   = write_en[set] || (eng_rd_en && eng_rd_set == 1'(set));
     assign bank_addr = write_en[set] ? write_addr : eng_rd_addr;
 
+    txnc_clock_gate u_gate_basis (
+      .clk     (clk),
+      .enable  (basis_enable),
+      .test_en (scan_en),
+      .gclk    (basis_clk)
+    );
+
     txnc_ram_256x128 u_basis_bank (
-      .clk   (clk),
+      .clk   (basis_clk),
       .ce    (bank_ce),
       .we    (write_en[set]),
       .addr  (bank_addr),
@@ -175,23 +190,39 @@ module txnc_capture (
   // ---------------------------------------------------------------------------
   // Engine read data
   // ---------------------------------------------------------------------------
-  logic read_due;
-  logic read_set;
+  // Each 32-bit slice of the read register has its own copy of the read
+  // strobe and set, so that neither drives the whole word
+  localparam int SLICES = 6;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_due <= 1'b0;
-    end else begin
-      read_due <= eng_rd_en;
+  logic [189:0] read_word [2];
+  logic [189:0] read_data;
+  logic         read_next;
+
+  assign read_word[0] = {outrx_rdata[0], basis_rdata[0][125:0]};
+  assign read_word[1] = {outrx_rdata[1], basis_rdata[1][125:0]};
+  assign read_next    = eng_rd_en && !rst;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_read_slice
+    localparam int LOW   = 32 * slice;
+    localparam int WIDTH = (slice == SLICES - 1) ? 190 - LOW : 32;
+
+    logic read_due;
+    logic read_set;
+
+    txnc_rls_copy #(.WIDTH(2)) u_read_select (
+      .clk (clk),
+      .d   ({eng_rd_set, read_next}),
+      .q   ({read_set, read_due})
+    );
+
+    always_ff @(posedge clk) begin
+      if (read_due) begin
+        read_data[LOW +: WIDTH] <= read_word[read_set][LOW +: WIDTH];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_set <= eng_rd_set;
-    if (read_due) begin
-      eng_rd_basis <= basis_rdata[read_set][125:0];
-      eng_rd_outrx <= outrx_rdata[read_set];
-    end
-  end
+  assign eng_rd_basis = read_data[125:0];
+  assign eng_rd_outrx = read_data[189:126];
 
 endmodule

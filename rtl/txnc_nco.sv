@@ -18,7 +18,9 @@ module txnc_nco (
   // Phase accumulator
   // ---------------------------------------------------------------------------
   logic [31:0] phase;
-  logic [9:0]  point;
+  logic [1:0]  quadrant;
+  logic [8:0]  sine_index;
+  logic [8:0]  cosine_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -30,20 +32,23 @@ module txnc_nco (
 
   always_ff @(posedge clk) begin
     if (entry_pop) begin
-      point <= phase[31:22];
+      quadrant     <= phase[31:30];
+      sine_index   <= {1'b0, phase[29:22]};
+      cosine_index <= 9'd256 - {1'b0, phase[29:22]};
     end
   end
 
   // ---------------------------------------------------------------------------
   // Quarter-wave table, read twice per slot
   // ---------------------------------------------------------------------------
-  // Phase 1 reads sin at the index, phase 2 reads it at 256 - index (the cosine)
+  // Phase 1 reads sin at the index, phase 2 reads it at 256 - index (the cosine).
+  // Both indices are registered with the quadrant to keep the subtraction off the table path.
   logic [8:0]  table_index;
   logic [14:0] table_value;
   logic [14:0] table_q;
   logic [14:0] sine_part;
 
-  assign table_index = (slot_phase == 2'd1) ? {1'b0, point[7:0]} : 9'd256 - {1'b0, point[7:0]};
+  assign table_index = (slot_phase == 2'd1) ? sine_index : cosine_index;
 
   txnc_nco_table u_table (
     .index (table_index),
@@ -68,7 +73,7 @@ module txnc_nco (
 
   always_ff @(posedge clk) begin
     if (slot_phase == 2'd3) begin
-      case (point[9:8])
+      case (quadrant)
         2'd0: begin
           cosine <= cosine_pos;
           sine   <= sine_pos;

@@ -34,6 +34,7 @@ module txnc_rls_ctrl
   // Pipeline
   output op_t         op_issue,
   output op_t         op_operand,
+  output op_t         op_preadd,
   output op_t         op_multiply,
   output op_t         op_combine,
   output op_t         op_acc,
@@ -45,12 +46,11 @@ module txnc_rls_ctrl
   output logic [7:0]  rd_addr,
 
   // Matrix reload
-  output logic        reload_we,
+  output logic [1:0]  reload_select,
   output logic [6:0]  reload_addr,
   output logic [31:0] reload_data,
 
   // Coefficient write-out
-  output logic        write_mode,
   output logic [3:0]  write_index,
   input  logic [31:0] coef_word,
   output logic        coef_we,
@@ -92,6 +92,7 @@ module txnc_rls_ctrl
   logic [7:0] count;
   logic       sticky_pre;
   logic       sticky_matrix;
+  logic       reload_we;
 
   // Sizes of this kind
   logic [3:0] last_index;
@@ -111,31 +112,33 @@ module txnc_rls_ctrl
   logic pipe_busy;
   logic result_busy;
 
+  // Only the valid bits take the reset, so that it does not reach every field
   always_ff @(posedge clk) begin
+    op_queue    <= op_next;
+    op_issue    <= op_queue;
+    op_operand  <= op_issue;
+    op_preadd   <= op_operand;
+    op_multiply <= op_preadd;
+    op_combine  <= op_multiply;
+    op_acc      <= op_combine;
+    op_post     <= op_acc;
+    op_scale    <= op_post;
     if (rst || abort) begin
       op_queue.valid    <= 1'b0;
       op_issue.valid    <= 1'b0;
       op_operand.valid  <= 1'b0;
+      op_preadd.valid   <= 1'b0;
       op_multiply.valid <= 1'b0;
       op_combine.valid  <= 1'b0;
       op_acc.valid      <= 1'b0;
       op_post.valid     <= 1'b0;
       op_scale.valid    <= 1'b0;
-    end else begin
-      op_queue    <= op_next;
-      op_issue    <= op_queue;
-      op_operand  <= op_issue;
-      op_multiply <= op_operand;
-      op_combine  <= op_multiply;
-      op_acc      <= op_combine;
-      op_post     <= op_acc;
-      op_scale    <= op_post;
     end
   end
 
-  // Energy and the other scalars are written when the operation leaves stage 6
+  // Energy and the other scalars are written when the operation leaves stage 7
   assign result_busy = op_queue.valid | op_issue.valid | op_operand.valid
-                     | op_multiply.valid | op_combine.valid | op_acc.valid
+                     | op_preadd.valid | op_multiply.valid | op_combine.valid | op_acc.valid
                      | op_post.valid;
   assign pipe_busy   = result_busy | op_scale.valid | matrix_we | reload_we;
 
@@ -146,7 +149,8 @@ module txnc_rls_ctrl
   logic energy_low;
   logic row_end;
 
-  assign trip_seen  = sticky_pre | sticky_matrix | trip_pre | trip_matrix;
+  // A matrix trip is always in sticky_matrix by the time the next word checks
+  assign trip_seen  = sticky_pre | sticky_matrix | trip_pre;
   assign energy_low = energy < energy_min;
   assign row_end    = col == last_index;
 
@@ -471,21 +475,41 @@ module txnc_rls_ctrl
   // ---------------------------------------------------------------------------
   // Matrix reload
   // ---------------------------------------------------------------------------
+  logic reload_next;
+
+  assign reload_next = !(rst || abort) && (state == S_RELOAD);
+
   always_ff @(posedge clk) begin
-    if (rst || abort) begin
-      reload_we <= 1'b0;
-    end else begin
-      reload_we <= state == S_RELOAD;
-    end
+    reload_we   <= reload_next;
     reload_addr <= addr;
     reload_data <= (row == col) ? delta : 32'd0;
+  end
+
+  // Two copies steer the two halves of the write data
+  for (genvar half = 0; half < 2; half++) begin : gen_reload_select
+    txnc_rls_copy u_reload_select (
+      .clk (clk),
+      .d   (reload_next),
+      .q   (reload_select[half])
+    );
   end
 
   // ---------------------------------------------------------------------------
   // Coefficient write-out
   // ---------------------------------------------------------------------------
-  assign write_mode  = state == S_WRITE;
-  assign write_index = col;
+  // The write-out keeps a word counter of its own, equal to col in S_WRITE,
+  // so that the vector decode of the word does not load the sequencer's col
+  logic [3:0] write_col;
+
+  always_ff @(posedge clk) begin
+    if (state == S_WRITE) begin
+      write_col <= write_col + 4'd1;
+    end else begin
+      write_col <= '0;
+    end
+  end
+
+  assign write_index = write_col;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -493,7 +517,7 @@ module txnc_rls_ctrl
     end else begin
       coef_we <= state == S_WRITE;
     end
-    coef_index <= {1'b0, col};
+    coef_index <= {1'b0, write_col};
     coef_wdata <= coef_word;
   end
 
