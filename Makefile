@@ -82,10 +82,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_2_place_iop.odb flow/supplies.tcl
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl runs/skew_schedule.csv
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route.mk
 	$(ORFS) do-route
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl
 	$(ORFS) do-final
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
@@ -116,8 +116,47 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	! TXNC_ODB=$< TXNC_METRICS=$(LOGS)/2_1_floorplan.json \
 	  TXNC_SPOIL=tests/cases/floorplan_spoiled.tcl $(CHECK) scripts/check_floorplan.tcl
 
+# Clock tree, skew schedule, hold buffers and thresholds of the routed design
+.PHONY: check-routed check-routed-bad
+check-routed: $(RESULTS)/6_final.odb
+	TXNC_ODB=$< TXNC_SPEF=$(RESULTS)/6_final.spef TXNC_METRICS=$(LOGS)/2_1_floorplan.json \
+	  TXNC_OFFSETS=$(REPORTS)/skew_schedule_routed.csv $(CHECK) scripts/check_routed.tcl
+
+# The same check on a spoiled copy must fail
+check-routed-bad: $(RESULTS)/6_final.odb
+	! TXNC_ODB=$< TXNC_SPEF=$(RESULTS)/6_final.spef TXNC_METRICS=$(LOGS)/2_1_floorplan.json \
+	  TXNC_OFFSETS=$(REPORTS)/skew_schedule_spoiled.csv \
+	  TXNC_SPOIL=tests/cases/routed_spoiled.tcl $(CHECK) scripts/check_routed.tcl
+
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/txnc.toml --early $<
+
+# ------------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ------------------------------------------------------------------------------
+
+HANDOFF = build/handoff
+
+# Each timing view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output. The
+# parasitics are those that the sign-off run extracted.
+.PHONY: handoff signoff
+handoff: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/txnc_slow.lib $(HANDOFF)/txnc_slow.lib
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/txnc_fast.lib $(HANDOFF)/txnc_fast.lib
+	cp $(RESULTS)/txnc.lef $(HANDOFF)/txnc.lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/txnc.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/txnc.v
+	cp constraints/func.sdc constraints/shift.sdc constraints/txnc.sdc runs/skew_schedule.csv $(HANDOFF)/
+	for corner in slow fast; do \
+	  cp build/signoff/txnc/parasitics/$$corner.spef $(HANDOFF)/txnc_$$corner.spef || exit 1; \
+	done
+
+signoff: $(RESULTS)/6_final.gds
+	bash scripts/signoff.sh
 
 .PHONY: clean
 clean:

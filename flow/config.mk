@@ -44,3 +44,4 @@ include flow/synth.mk
 include flow/floorplan.mk
 include flow/place.mk
 include flow/cts.mk
+include flow/route.mk

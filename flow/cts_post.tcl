@@ -18,28 +18,24 @@ set schedule {}
 set file [open $::env(TXNC_SKEW_SCHEDULE)]
 gets $file
 while {[gets $file line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
   lassign [split $line ,] master pin planned
   dict set schedule $master/$pin $planned
 }
 close $file
 
-# Late rising arrival (ps) of a clock pin at the slow corner
-proc late_arrival {pin} {
+# Rising arrival (ps) of clk_core at a clock pin at the slow corner, midway
+# between early and late, as the mean of the registers is taken
+proc pin_arrival {pin} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set latest ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ slow \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
-      }
-    }
+  set found [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $found clk_core slow]} {
+    return ""
   }
-  $paths finish
-  return $latest
+  return [expr {[dict get $found clk_core slow] * 1e12}]
 }
 
 # Tree nets below a root, each with its driver's arrival and location
@@ -53,7 +49,7 @@ proc tree_taps {net} {
     set driver [$bterm getName]
     lassign [$bterm getFirstPinLocation] - x y
   }
-  set taps [list [list $net [late_arrival $driver] $x $y]]
+  set taps [list [list $net [pin_arrival $driver] $x $y]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
@@ -68,10 +64,21 @@ proc tree_taps {net} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set mean  [mean_clock_arrival clk_core slow]
 set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/skew_schedule.rpt w]
-puts $report [format "%-40s %8s %8s %8s" pin planned target built]
+puts $report [format "%-48s %8s %8s %8s" pin planned target built]
+
+# Every pin goes back on its own net first, so that the loads of each gate
+# are known before any of them moves
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm root
+  $iterm connect $root
+}
+set main_taps [tree_taps [[$block findBTerm clk_core] getNet]]
+
+# The mean is taken with every macro pin loading its net
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk_core slow]
 
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
@@ -84,59 +91,76 @@ foreach entry $::macro_clock_pins {
   }
   set target [expr {$mean + $planned}]
 
-  # Taps ranked by their arrival plus the wire to the pin, about 0.5 ps/um
-  # on M5. The three best are tried, and the one that lands nearest the
-  # target without passing it by more than 7.5 ps is kept.
-  lassign [$iterm getAvgXY] - x y
+  # A pin behind a clock gate moves within the tree below the gate, unless
+  # it has an offset and a gate of its own: that gate then moves with its
+  # input, on any net of the main tree, because a shared gate arrives too
+  # late for an early pin. A pin without a gate moves on the main tree.
+  set mover $iterm
+  set taps  $main_taps
+  set lag   0.0
+  set source [$root getFirstOutput]
+  if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+    set gate [$source getInst]
+    if {$planned != 0 && [llength [$root getITerms]] == 2} {
+      set mover [$gate findITerm CLK]
+      set lag   [expr {[pin_arrival $name] - [pin_arrival "[$gate getName]/CLK"]}]
+    } else {
+      set taps  [tree_taps $root]
+    }
+  }
+
+  # Taps ranked by their arrival plus the wire to the mover, about 0.5 ps/um
+  # on M5, plus the gate's own delay. The three best are tried, and the one
+  # that lands nearest the target without passing it by more than 7.5 ps is
+  # kept.
+  lassign [$mover getAvgXY] - x y
   set ranked {}
-  foreach tap [tree_taps $root] {
+  foreach tap $taps {
     lassign $tap net time tap_x tap_y
     if {$time eq ""} {
       continue
     }
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set predicted [expr {$time + 0.5 * $distance}]
+    set predicted [expr {$time + 0.5 * $distance + $lag}]
     set penalty [expr {$predicted > $target ? 3 * ($predicted - $target) : $target - $predicted}]
     lappend ranked [list $penalty $net]
   }
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
     set net [lindex $candidate 1]
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $net
+    $mover disconnect
+    $mover connect $net
     estimate_parasitics -placement
-    set time [late_arrival $name]
+    set time [pin_arrival $name]
     set miss [expr {$time > $target + 7.5 ? 3 * ($time - $target) : abs($target - $time)}]
     if {$best eq "" || $miss < $best_miss} {
       set best $net
       set best_miss $miss
     }
   }
-  $iterm disconnect
-  $iterm connect $best
+  $mover disconnect
+  $mover connect $best
   estimate_parasitics -placement
-  set built [late_arrival $name]
+  set built [pin_arrival $name]
 
-  # Trim with buffers beside the pin while the arrival is short of plan
+  # Trim with buffers ahead of the mover while the arrival is short of plan
   set added 0
   while {$built < $target - 7.5 && $added < 8} {
     set buffer [odb::dbInst_create $block $delay_cell "[$inst getName]_clock_trim_$added"]
     set trimmed [odb::dbNet_create $block "[$inst getName]_clock_trim_$added"]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $trimmed
+    [$buffer findITerm A] connect [$mover getNet]
+    $mover disconnect
+    $mover connect $trimmed
     [$buffer findITerm Y] connect $trimmed
     incr added
     estimate_parasitics -placement
-    set built [late_arrival $name]
+    set built [pin_arrival $name]
   }
-  puts $report [format "%-40s %8.1f %8.1f %8.1f" $name $planned $target $built]
-  puts [format "cts_post: %-40s planned %6.1f built %6.1f ps from the mean, %d trim buffers" \
-    $name $planned [expr {$built - $mean}] $added]
+  puts $report [format "%-48s %8.1f %8.1f %8.1f" $name $planned $target $built]
+  puts [format "cts_post: %-48s planned %6.1f built %6.1f ps from the mean, %d trim buffers, moved %s" \
+    $name $planned [expr {$built - $mean}] $added [[$mover getMTerm] getName]]
 }
 puts $report [format "mean register arrival of clk_core at the slow corner %.1f ps" $mean]
 close $report
@@ -149,7 +173,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing_helper
+# TXNC_REPAIR names what the repair may fix: "setup hold" for every run that
+# is meant to close, "hold" alone for a trial pass far from closure
+if {"setup" in $::env(TXNC_REPAIR)} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 global_connect

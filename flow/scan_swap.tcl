@@ -4,13 +4,52 @@
 
 # DFFHQNxN becomes SDFHxN of the same flavour. Both give QN = !D, so the
 # function is unchanged. The reset synchronizer flops have an asynchronous
-# reset and no scan twin, and the two-flop synchronizers (sync_stage1,
-# sync_stage2) stay out of the chains. SI is connected by scan_stitch.tcl.
+# reset and no scan twin, and both stages of every two-flop synchronizer stay
+# out of the chains. SI is connected by scan_stitch.tcl.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Synchronizer flops. Synthesis renames a second stage after the output it
+# drives (q, rst_out), and merges its synchronous clear into the gate ahead
+# of it, so second stages are found from the first: every flop whose D is
+# reached from a sync_stage1 output through at most two gates.
+proc synchronizer_loads {net depth} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend flops [$load getName]
+    } elseif {$depth > 0 && ![regexp {DFF|SDF|ICG} [[$load getMaster] getName]]} {
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[synchronizer_loads [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set synchronizer {}
+foreach inst [$block getInsts] {
+  if {![regexp {sync_stage1} [$inst getName]]} {
+    continue
+  }
+  dict set synchronizer [$inst getName] 1
+  set output [$inst findITerm QN]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach name [synchronizer_loads [$output getNet] 2] {
+    dict set synchronizer $name 1
+  }
+}
 
 set swapped 0
 set kept    0
@@ -20,7 +59,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp {sync_stage[12]} $name]} {
+  if {[dict exists $synchronizer $name]} {
     incr kept
     continue
   }
