@@ -76,8 +76,8 @@ end of the window without loss of exactness.
 Every failed check prints ``BENCH FAIL`` with its reason and calls
 ``$error``. A run prints ``BENCH PASS`` as its last line only when no check
 failed and at least 100 checks were made. A watchdog ends a run that has not
-finished after 1 ms of simulated time. Random values come from ``$urandom``,
-seeded by ``+seed``.
+finished after 1 ms of simulated time.
+Random values come from ``$urandom``, seeded by ``+seed``.
 
 2 Decisions on open points
 ==========================
@@ -163,10 +163,10 @@ Run (plusargs)              Checks                                              
                             A clear swept over 15 clk_apb cycles around one
                             OUT_UNDERFLOW never loses it. IRQ_ENABLE masking and the
                             irq level
-+test=silent                three refits with a silent transmitter at LAMBDA_SHIFT 4:      DR-8
-                            swaps without reload, UPDATE_COUNT 0 and unchanged
-                            coefficients. Then live traffic: a model refit with a full
-                            update count lowers the residual by a factor of 30
++test=silent                three refits with a silent transmitter at LAMBDA_SHIFT 4:      DR-8,
+                            swaps without reload, UPDATE_COUNT 0 and unchanged             Registers
+                            coefficients. Then live traffic: a model refit with a
+                            full update count lowers the residual by a factor of 30
 +test=refit_exact           the case of tests/cases/rls_refit_exact.hex: after each of     DR-3, RLS engine
 +case=...refit_exact.hex    four refits, the cause, UPDATE_COUNT and every coefficient
                             word equal the file
@@ -176,16 +176,19 @@ Run (plusargs)              Checks                                              
 +test=apb                   reset value, write and read back of every register, byte       Registers,
                             addresses, pslverr on unmapped addresses, read-only registers  DR-8, RLS engine
                             and coefficient writes with REFIT_EN set or a refit busy, a
-                            refit without updates, fronthaul words against fho_data two
-                            clk_fh cycles later. Filter-only refits on a zero regressor
-                            with ENERGY_MIN 0. At LAMBDA_SHIFT 0, which is taken as 1,
-                            the guard trips with FILTER_RELOAD after the 18 updates that
-                            take a diagonal entry from a DELTA of 1.0 to saturation. The
-                            next refit starts again from DELTA, swaps with 249 updates
-                            and keeps a model word written since the last model swap. A
-                            stream restart in the middle of a filter block abandons it
-                            without a swap, and the next filter refit reloads from a
-                            full-scale DELTA and trips at its first update word
+                            refit without updates on a constant full-scale reference
+                            through a full-scale filter, whose energy sums exceed 2^56
+                            and must not trip the guard. Fronthaul words against
+                            fho_data two clk_fh cycles later. Filter-only refits on a
+                            zero regressor with ENERGY_MIN 0. At LAMBDA_SHIFT 0, which
+                            is taken as 1, the guard trips with FILTER_RELOAD after the
+                            18 updates that take a diagonal entry from a DELTA of 1.0 to
+                            saturation. The next refit starts again from DELTA, swaps
+                            with 249 updates and keeps a model word written since the
+                            last model swap. A stream restart in the middle of a filter
+                            block abandons it without a swap, and the next filter refit
+                            reloads from a full-scale DELTA and trips at its first
+                            update word
 ==========================  =============================================================  ====================
 
 The fronthaul check runs in every run that starts its traffic (apb, resets,
@@ -196,18 +199,22 @@ low runs in every cycle of every run after reset.
 =========
 
 The figures below come from the sign-off command on the RTL of commit
-3a9e2a5 with Verilator 5.046, with the testbench and the coverage
-exclusions described here.
+d74b23c, the re-pipelined engine, with Verilator 5.046, with the testbench
+and the coverage exclusions described here.
 
 4.1 Bench
 ---------
 
 ``signoff run signoff/txnc.toml --only lock,design,bench`` passed 18 of 18
-bench items in 47 s, with ``bench_msps`` = 265.62. About 32 s of that is the
-Verilator build, and the twelve runs take 15.1 s together (3.3 s for the
-longest, the workload run). Run one after another from one build on a
-quiet machine, they take 9.1 s, against 8.1 s before the filter refits of
-the apb run and the event-source checks of the resets run were added. The first runs of the testbench found two faults of the RTL, both
+bench items, with ``bench_msps`` = 265.62. The design check took 14 s and
+the bench 70 s on a loaded machine, of which about 30 s is the Verilator
+build. The twelve runs
+take 16.6 s together (``rtl_simulation_s``). A test that continued the
+silence until the model count reached 64 was tried and left out, because it
+took 15 s of the 40 s budget alone and would take several times as long in
+the gate-level runs.
+
+The first runs of the testbench found two faults of the RTL, both
 fixed before commit f5ca3b5: a power-on with all resets released together
 was taken as a stream restart and held the estimate for 256 entries, and a
 core-register read that met rst_core_n could complete with zero data and no
@@ -215,29 +222,26 @@ pslverr. From an all-ones start the irq run failed, because irq is high in
 the first clk_apb cycle, before the APB reset has acted, and the run took
 that for an irq with every cause masked. The run now watches irq from the
 release of the resets, and every run passes on the RTL from an all-ones
-start and from random starts. The gate-level check has not yet run the new
-checks on a netlist.
+start and from random starts. The gate-level check has not yet run the
+present runs on a netlist.
 
 4.2 Coverage
 ------------
 
 ``signoff run signoff/txnc.toml --only coverage`` measured all twelve runs
-together. Its figures are given in the following table, beside those of the
-testbench before the filter refits of the apb run and the event-source checks
-of the resets run were added.
+together on the re-pipelined engine. Its figures are given in the following
+table, beside those of commit d6b531a on the earlier RTL.
 
 ==========  ===================  ===================  =====
-Measure     Before               Now                  Bar
+Measure     Commit d6b531a       Now                  Bar
 ==========  ===================  ===================  =====
-Lines       1691 of 1705, 99.2%  1695 of 1699, 99.8%  90%
-Branches    896 of 909, 98.6%    899 of 905, 99.3%    90%
+Lines       1695 of 1699, 99.8%  1746 of 1748, 99.9%  90%
+Branches    899 of 905, 99.3%    900 of 901, 99.9%    90%
 ==========  ===================  ===================  =====
 
-The new apb checks reach the three points of txnc_rls_refit that no run
-reached before: LAMBDA_SHIFT 0, a guard trip in a filter refit and a stream
-restart during a filter block. Code that no input can reach is left out by
-the exclusions of signoff/txnc.toml, which are listed in the following
-table.
+Code that no input can reach is left out by the exclusions of
+signoff/txnc.toml, which are listed in the following table. Each of them
+matched one point in this run.
 
 ==============  =========================  =========================================
 Module          Point                      Reason
@@ -253,68 +257,82 @@ txnc_rls_refit  state case, default        nine states in four bits, leaving res
                                            at R_IDLE
 ==============  =========================  =========================================
 
-Six branch points and four lines are still not reached. The default item
-of the sequencer state in txnc_rls_ctrl (line 429) cannot be reached either,
+One branch point and its two lines are still not reached: the default item
+of the sequencer state in txnc_rls_ctrl (line 433). It cannot be reached,
 since the sequencer has fifteen states in four bits. It is not excluded,
 because an exclusion matches by the text of the line, and the same text
-stands at the default of the operation decode (line 209), which is reached.
-The other five branch points lie in the clamps of txnc_rls_mac: the negative
-clamp of the imaginary part of a result, the negative clamp of the real part
-of a scaled matrix entry, and the clamp of its imaginary part with both of
-its arms. They need a complex gain or an off-diagonal matrix entry at full
-scale, which no run produces. Every guard trip of the runs comes from a
-diagonal entry, which is real and positive.
+stands at the default of the operation decode (line 213), which is reached.
+No point of txnc_rls_mac is left unreached, against five clamp points on
+the earlier RTL.
 
 4.3 Mutants
 -----------
 
 ``signoff run signoff/txnc.toml --only mutants`` gave the result in the
-following table.
+following table. The column Before gives the testbench of commit 3a9e2a5
+on the same RTL.
 
 ====================  ======  ========  =========  ======================================
 Draw                  Caught  Bar       Before     Survivors
 ====================  ======  ========  =========  ======================================
-30 over all modules   28      26 (85%)  26         capture free_set, basis cube_i
-20 in control logic   18      14 (70%)  18         engine result_busy, REFIT_COUNT bit 6
-                                                   (one more set aside by the command)
+30 over all modules   28      26 (85%)  24         capture free_set, basis cube_i
+20 in control logic   16      14 (70%)  16         engine result_busy (two terms),
+                                                   capture free_set, refit count bit 6
 ====================  ======  ========  =========  ======================================
 
-Two survivors of the earlier draw are now caught. A filter apply that also
-applies the model shadows (u_coef apply_model) fails the apb run, in which a
-model word written after the last model refit must survive a filter swap.
-The first stage of the clk_smp reset synchronizer stuck at 0 releases the
-domain one edge early and fails the resets run, which takes no entry before
-the fourth rising edge after a release of rst_smp_n.
+Mutants that the command proved equivalent were replaced. The added check
+and the checks of commit d6b531a catch the four mutants listed below, which
+the earlier testbench let pass on this RTL.
 
-The remaining survivors are not caught, for the reasons below.
+* The gain k saturation check taken in every cycle (u_mac final_kgain
+  stuck at 1). The check then also fires on any other sum whose value
+  passes 2^56. No run formed such a sum, since every sum outside the gain k
+  step stayed well inside the 32-bit range of its own shift. The apb run now
+  makes a model refit without updates on a constant full-scale reference
+  through a filter of eight taps at 32767, so the energy sum of each word
+  reaches about 2^63. The refit must swap. The mutant trips the guard
+  instead, and REFIT_COUNT stays at zero.
+* A filter apply that also applies the model shadows (u_coef apply_model),
+  caught by the model word that the apb run writes after the last model
+  refit.
+* The first stage of the clk_smp reset synchronizer stuck at 0
+  (u_rst_smp_sync), caught by the resets run, which takes no entry before
+  the fourth rising edge after a release of rst_smp_n.
+* The second stage of the clk_smp reset copy into clk_apb stuck at 0
+  (u_smp_reset_apb), caught by the resets run through the 200 ns pause of
+  clk_smp after the release.
 
-* capture, cap_last_set inverted in the choice of the free set
-  (u_capture free_set). The engine releases its bank set before it asks for
-  the next block, so both sets are free whenever a block starts. Which of
-  them is filled cannot be seen at any port.
-* basis, the clamp of b3 (u_basis cube_i). With xr within 16 bits, e is at
-  most 2^18, b3 at most 2^18 and b5 at most 2^19 in magnitude, so sat21
-  never clamps b3 or b5 and the clamp logic has no effect.
-* engine control, op_operand dropped from result_busy (u_ctrl). The flag is
-  used only while the engine waits for an energy. The energy operations, at
-  least eight, enter the pipeline back to back, so whenever op_operand holds
-  one, the stage before or after it holds another, and the flag does not
-  change. The command's proof did not finish within its time.
-* engine control, bit 6 of the model refit count held at 0 at a stream
-  restart (u_refit sts_model_refits). It shows only after 64 model refits,
-  about 0.8 ms of simulated time, which the run-time budget does not allow.
+The remaining survivors are not caught, for the reasons below. No test at
+the ports can reach them.
+
+* capture, cap_last_set inverted or stuck at 0 in the choice of the free
+  set (u_capture free_set). The engine releases its bank set before it asks
+  for the next block, so both sets are free whenever a block starts, and
+  the engine reads the set that cap_last_set names. Which set is filled
+  cannot be seen at any port.
+* basis, bit 18 of the b3 clamp compare stuck at 0 (u_basis cube_i). The
+  compare value > 2^20 - 1 of the 26-bit field depends only on its bits 25
+  to 20, so the mutant is equivalent. The command's proof did not finish
+  within its time because of the multiplier in front of it.
+* engine control, op_operand or op_combine dropped from result_busy
+  (u_ctrl). The flag is used while the engine waits for an energy and while
+  it drains. The operations ahead of each wait, at least eight, enter the
+  pipeline back to back, so whenever one stage holds an operation, the
+  stage before or after it holds another, and the flag does not change.
+* refit control, bit 6 of the model refit count stuck at 0 (u_refit
+  sts_model_refits). A port test needs 64 model refits, about 0.8 ms of
+  simulated time, which the run budget does not allow.
 
 A stuck second stage of a txnc_reset_copy instance makes some run fail, at
 either value and for all eight instances. This was checked outside the
-sign-off command, on a copy of the RTL in which each copy output was forced
-in turn, since the command draws only one of these mutants. The two copies
-that clear an event source (core_reset_apb_core and smp_reset_apb_smp) are
-the hard ones. Stuck at 0,
-they leave pending causes in the source, but the source sends them straight
-after its release, while the APB side still ignores it. The resets run
-therefore pauses the clock of that domain for 200 ns from its first cycle
-out of reset, so that a cause left in the source would arrive after the APB
-side has stopped ignoring it.
+sign-off command on the RTL of commit 3a9e2a5, on a copy in which each copy
+output was forced in turn, since the command draws only one of these
+mutants. The two copies that clear an event source (core_reset_apb_core and
+smp_reset_apb_smp) are the hard ones. Stuck at 0, they leave pending causes
+in the source, but the source sends them straight after its release, while
+the APB side still ignores it. The resets run therefore pauses the clock of
+that domain for 200 ns from its first cycle out of reset, so that a cause
+left in the source would arrive after the APB side has stopped ignoring it.
 
 5 Four-state check
 ==================
@@ -351,6 +369,8 @@ The following are not checked by these runs:
   IN_OVERFLOW, so a lost OUT_OVERFLOW event would not be noticed;
 * the hold that ends with a model swap after a clk_smp reset with REFIT_EN
   set;
+* the refit counts above the few refits that each run makes, and their wrap
+  at 2^16;
 * clock frequencies other than the specified ones, apart from the capacity
   run;
 * the release edge of each domain reset, apart from the earliest entry

@@ -537,7 +537,18 @@ module txnc_tb;
     reg_expect(ADDR_UPDATE_COUNT, 32'h0,    '1, "UPDATE_COUNT after a write");
     reg_expect(ADDR_RESET_STATE,  32'h0,    '1, "RESET_STATE after a write");
 
-    // Coefficient writes while refits are enabled or busy
+    // Coefficient writes while refits are enabled or busy. The model block
+    // carries a constant full-scale reference through a full-scale filter, so
+    // the energy sums of its words pass 2^56 and E saturates. E still lies
+    // below ENERGY_MIN, so no word updates, no guard check applies and the
+    // refit must swap.
+    for (int t = 0; t < FILTER_TAPS; t++) filter_coef[t] = make_word(32767, 0);
+    write_coefficients();
+    reg_write(ADDR_NCO_FREQ, 32'h0);
+    foreach (u_stream.period_ref[n]) u_stream.period_ref[n] = 32'h7FFF_7FFF;
+    u_stream.period_start    = 0;
+    u_stream.ref_after_align = 1'b0;
+    u_stream.ref_kind        = u_stream.REF_PERIOD;
     u_stream.tx_on = 1'b1;
     u_stream.rx_on = 1'b1;
     reg_write(ADDR_ENERGY_MIN, '1);
@@ -556,6 +567,11 @@ module txnc_tb;
     reg_expect(ADDR_UPDATE_COUNT, 32'h0, 32'hFFFF, "UPDATE_COUNT with ENERGY_MIN above every word");
     reg_expect(ADDR_REFIT_COUNT, 32'h1, '1, "REFIT_COUNT after one model refit");
     expect_causes(32'h1, "MODEL_SWAP after one refit");
+
+    // The reference is zero again, and the delay line empties before the
+    // filter blocks below
+    u_stream.ref_kind = u_stream.REF_ZERO;
+    wait_smp(200);
     model_coef[1] = 32'h0BAD_F00D;
     reg_write(ADDR_MODEL_COEF + 12'h4, model_coef[1]);
     expect_coefficients("coefficient write after the refit");
