@@ -153,8 +153,11 @@ every fourth M9 strap of a rail carries feed points at 50 um steps along it.
 ======
 
 Flip-flops are swapped to SDFH of the same drive and threshold after the
-floorplan step, except the synchronizer flops (sync_stage1 and sync_stage2)
-and the reset synchronizers, whose flops have an asynchronous reset. The
+floorplan step, except both stages of every two-flop synchronizer and the
+reset synchronizers, whose flops have an asynchronous reset. Synthesis
+renames a second stage after the output it drives, so second stages are
+found as the flops whose D is reached from a sync_stage1 output through at
+most two gates (72 flops kept out in run 003). The
 chains are stitched after the first global placement. The flops of each clock
 are ordered along a serpentine of 10 um bands and cut into chains of equal
 length, so every chain holds one clock domain and needs no lockup latch. SDFH
@@ -164,10 +167,10 @@ chains are listed in the following table.
 =======  ========  ======================
 Chains   Clock     Flops per chain
 =======  ========  ======================
-0 to 7   clk_core  1761 or 1762
+0 to 7   clk_core  1907 or 1908
 8, 9     clk_fh    264
-10       clk_smp   665
-11       clk_apb   164
+10       clk_smp   649
+11       clk_apb   158
 =======  ========  ======================
 
 The order of every chain is written to the report scan_chains.rpt of the
@@ -176,13 +179,18 @@ placement step.
 6 Clock tree
 ============
 
-Clock wires are estimated on M5, whose resistance of 19 ohm/um is far below
-the platform's clock default of 51 ohm/um. The tree builder would put the
-macros on a tree of their own, so every macro clock pin is taken off its net
-before the tree is built. After the tree, each pin is hung on the tree net
-whose arrival at the slow corner is the latest one at or before the pin's
-planned arrival, and buffers beside the pin trim a remaining shortfall. The
-plan counts from the mean arrival of the clk_core registers. The planned
+The tree is built from SLVT BUFx12 buffers with leaf clusters of at most 30
+sinks, and clock nets are routed from M5 up. Clock wires are estimated on
+M5, whose resistance of 19 ohm/um is far below the platform's clock default
+of 51 ohm/um. The tree builder would put the macros on a tree of their own,
+so every macro clock pin is taken off its net before the tree is built.
+After the tree, every pin goes back on its net, the mean register arrival
+is taken, and each pin is moved to the tree net that brings it nearest its
+planned arrival without passing it, with buffers 4 um off the macro edge to
+trim a remaining shortfall. A pin with an offset has a clock gate of its own
+(Clocking and Resets, section 1.1), and that gate is moved with its input to
+any net of the main tree and placed beside the pin. Arrivals are taken at
+the slow corner, midway between early and late, as the mean is. The planned
 offsets are kept in runs/skew_schedule.csv and listed in the following table.
 Every other macro clock pin is balanced with the registers (offset 0).
 

@@ -17,13 +17,18 @@ View           File                                    Note
 =============  ======================================  ==========================================
 Layout         txnc.gds                                streamed with the platform's layer map
 Abstract       txnc.lef                                pins on M4 to M6, obstructions up to M7
-Timing         txnc_slow.lib, txnc_fast.lib            one corner per session, from an SDC
-                                                       without set_driving_cell
+Timing         txnc_slow.lib, txnc_fast.lib            one corner per session
 Netlist        txnc.v                                  final netlist with scan
-Parasitics     txnc_slow.spef, txnc_fast.spef          extracted from the final layout
-Constraints    func.sdc, shift.sdc                     the block's own modes
+Parasitics     txnc_slow.spef, txnc_fast.spef          extracted by the sign-off run
+Constraints    func.sdc, shift.sdc, txnc.sdc           the block's own modes
 Skew schedule  skew_schedule.csv                       planned and routed offsets
 =============  ======================================  ==========================================
+
+The block is signed off as one level, flat, with no hardened partition
+inside it, so its flat timing is the timing of the level. The timing views
+are models of that level. Note that write_timing_model counts the driving
+cell of the SDC into the arcs of each port, so the top should time a copy
+flat where a few picoseconds of hold matter.
 
 2 Placement at the top
 ======================

@@ -341,23 +341,45 @@ left in the source would arrive after the APB side has stopped ignoring it.
 RTL, the project's macro models and the kit model of the clock-gate cell. All
 four resets are held for their minimum length, and from 100 ns after release
 every output (rxc_valid, rxc_i, rxc_q, apb_pready, apb_pslverr, apb_prdata,
-irq, fho_data and scan_out) is checked for an unknown or floating bit on
+irq and fho_data) is checked for an unknown or floating bit on
 every falling edge of its clock. The traffic enables cancellation over a
 delay line of 255 entries that has not been written, so unwritten macro
 words must not reach rxc. The script runs the check a second time with
 unknown receive samples, and it passes only if that run fails, so the check
 is seen to fail on a bad input at every use. It takes about 20 s.
 
+``scripts/x_check.sh netlist`` runs the same bench on a netlist written
+from a database (the routed one by default), with the kit's cell models and
+without the physical-only cells. scan_out is left out there, because each
+bit follows the last flop of its chain, which may be a data register
+without a reset. On the routed database of run 004 it passed 1,140 checks
+with no unknown bit, and the run with unknown receive samples failed.
+
 Icarus treats an unknown condition of an ``if`` as false, so an unknown
 synchronized reset can still give known outputs in this simulation. The
 gate-level runs from random and all-ones starts cover that case.
 
-6 Not covered
+6 Scan shift
+============
+
+``scripts/scan_shift.sh`` writes the netlist of a database, traces every
+chain from scan_in to scan_out through buffers and inverters, and fails on a
+chain that ends at the wrong port, loops, mixes clocks or misses a scan
+flop. tb/txnc_scan_tb.sv then shifts 400 checked bits (0011 runs and a
+random pattern) through each chain with scan_en high and all clocks at
+100 MHz, and checks each scan_out after exactly the chain's length with the
+polarity that the chain's inversions give. A copy with the two chains of
+tests/cases/scan_chain_broken.txt broken runs beside it, and the check
+passes only if that copy fails on exactly those chains. On the routed
+database of run 004 both runs behaved so, over 12 chains of 1,761 to 164
+flops.
+
+7 Not covered
 =============
 
 The following are not checked by these runs:
 
-* scan shift through the chains, which has its own simulation;
+* shift timing and hold of the chains, which are left to static timing;
 * the exact coefficients of refits on random traffic, which only the case
   files fix; random refits are judged by the residual;
 * the NCO phase after a clk_smp reset, because the lost entries cannot be

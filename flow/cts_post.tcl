@@ -64,6 +64,20 @@ proc tree_taps {net} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# A point in the rows 4 um off the macro edge that holds the pin, so that
+# cells added for the pin never land on the macro or its pin channel
+proc beside_pin {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] - x y
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - 4 * $dbu}]
+  } else {
+    set x [expr {[$box xMax] + 4 * $dbu}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
 set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/skew_schedule.rpt w]
 puts $report [format "%-48s %8s %8s %8s" pin planned target built]
@@ -102,6 +116,12 @@ foreach entry $::macro_clock_pins {
   if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
     set gate [$source getInst]
     if {$planned != 0 && [llength [$root getITerms]] == 2} {
+      # The gate goes beside the pin, so that its weak output drives no
+      # long wire. Legalization moves it to the nearest free site.
+      lassign [beside_pin $iterm] pin_x pin_y
+      $gate setLocation $pin_x $pin_y
+      $gate setPlacementStatus PLACED
+      estimate_parasitics -placement
       set mover [$gate findITerm CLK]
       set lag   [expr {[pin_arrival $name] - [pin_arrival "[$gate getName]/CLK"]}]
     } else {
@@ -126,7 +146,7 @@ foreach entry $::macro_clock_pins {
     lappend ranked [list $penalty $net]
   }
   set best ""
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
     set net [lindex $candidate 1]
     $mover disconnect
     $mover connect $net
@@ -137,6 +157,9 @@ foreach entry $::macro_clock_pins {
       set best $net
       set best_miss $miss
     }
+    if {$best_miss < 5.0} {
+      break
+    }
   }
   $mover disconnect
   $mover connect $best
@@ -145,10 +168,12 @@ foreach entry $::macro_clock_pins {
 
   # Trim with buffers ahead of the mover while the arrival is short of plan
   set added 0
+  set trim_name "[$inst getName]_[[$iterm getMTerm] getName]_trim"
   while {$built < $target - 7.5 && $added < 8} {
-    set buffer [odb::dbInst_create $block $delay_cell "[$inst getName]_clock_trim_$added"]
-    set trimmed [odb::dbNet_create $block "[$inst getName]_clock_trim_$added"]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    set buffer [odb::dbInst_create $block $delay_cell "${trim_name}_$added"]
+    set trimmed [odb::dbNet_create $block "${trim_name}_$added"]
+    lassign [beside_pin $iterm] trim_x trim_y
+    $buffer setLocation $trim_x $trim_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [$mover getNet]
     $mover disconnect

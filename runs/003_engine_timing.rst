@@ -3,7 +3,7 @@ Run 003: Re-pipelined Engine, Placed
 =====================================
 
 The RTL of commit d74b23c (re-pipelined RLS engine, gates of their own for the
-scheduled macro clocks) and the flow files of the next commit, which holds
+scheduled macro clocks) and the flow files of commit 7eb3779, which holds
 the scan swap of section 4, were taken through synthesis and placement with
 ``make place THREADS=6``. clk_core was at its specified 941.17 ps.
 

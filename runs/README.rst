@@ -14,7 +14,18 @@ Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow
                  3, 4 and 5                                                                          and macros)
 002    2ffa2e8   global and detailed  -635      -426.2       -8.2       0         -      148,258     24,211 (19,132
                  placement                                                                           cells)
+003    d74b23c   global and detailed  +63.3     0            -7.1       -         -      132,654     23,169 (18,089
+                 placement                                                                           cells)
+004    3a9e2a5   detailed route, GDS, -827      -762.2       -44        0         1, 383  148,743     24,766 (19,686
+       (RTL)     full sign-off        (extr.)   (extr.)      (FF)                 (deck)             cells)
 =====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
 
+Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779. Run
+004 has the RTL of commit 3a9e2a5, before the engine fix, and its timing is
+that of the old engine, from extracted parasitics with the tree built. Its
+DRC column gives the router's markers and those of the sign-off deck.
+
 The skew schedule (skew_schedule.csv) lists the planned clock offsets. Its
-routed column is empty until the clock tree is built at full size.
+routed column holds the offsets of run 004, measured by
+scripts/check_routed.tcl on the extracted database, the worse of two
+instances where a master has two.

@@ -9,6 +9,10 @@
 # those chains.
 
 set -u
+
+# Fillers, decaps and taps have no function and no simulation model, so the
+# written netlist leaves them out
+physical_only='foreach inst [[ord::get_db_block] getInsts] { if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst } }'
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=$(realpath -ms "${1:-$root/build/flow/results/asap7/txnc/base/6_final.odb}")
 build=$(realpath -ms "${SCAN_BUILD:-$root/build/scan}")
@@ -48,7 +52,7 @@ start=$(date +%s)
 case $design in
   *.odb)
     command -v openroad > /dev/null || fail "openroad not found"
-    printf 'read_db %s\nwrite_verilog %s\n' "$design" "$build/txnc.v" > "$build/write_netlist.tcl"
+    printf 'read_db %s\n%s\nwrite_verilog %s\n' "$design" "$physical_only" "$build/txnc.v" > "$build/write_netlist.tcl"
     timeout 600 openroad -no_splash -no_init -threads 1 -exit "$build/write_netlist.tcl" \
       > "$build/write_netlist.log" 2>&1 || fail "netlist not written from $design, see $build/write_netlist.log"
     ;;

@@ -9,6 +9,10 @@
 # runs.
 
 set -u
+
+# Fillers, decaps and taps have no function and no simulation model, so the
+# written netlist leaves them out
+physical_only='foreach inst [[ord::get_db_block] getInsts] { if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst } }'
 root=$(cd "$(dirname "$0")/.." && pwd)
 mode=${1:-rtl}
 build=$(realpath -ms "${X_CHECK_BUILD:-$root/build/x_check}")
@@ -58,7 +62,7 @@ else
   case $design in
     *.odb)
       command -v openroad > /dev/null || fail "openroad not found"
-      printf 'read_db %s\nwrite_verilog %s\n' "$design" "$build/txnc.v" > "$build/write_netlist.tcl"
+      printf 'read_db %s\n%s\nwrite_verilog %s\n' "$design" "$physical_only" "$build/txnc.v" > "$build/write_netlist.tcl"
       timeout 600 openroad -no_splash -no_init -threads 1 -exit "$build/write_netlist.tcl" \
         > "$build/write_netlist.log" 2>&1 || fail "netlist not written from $design, see $build/write_netlist.log"
       ;;

@@ -76,6 +76,86 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched after floorplan; scan_out is tied low in the RTL"
 
 # ------------------------------------------------------------------------------
+# Clock domain crossings (Clocking and Resets, section 3)
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_core_events.acknowledge", "u_core_events.request", "u_core_regs.acknowledge", "u_core_regs.cfg_out_level", "u_smp_events.acknowledge", "u_smp_events.request", "u_smp_in.read_gray", "u_smp_in.write_binary[3]", "u_smp_in.write_gray", "u_smp_out.read_gray", "u_smp_out.write_binary[4]", "u_smp_out.write_gray"]
+reason = "levels, toggles and Gray pointers into two-flop synchronizers; the top bit of each binary write count equals the top bit of its Gray code"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_smp_n"]
+to     = ["u_rst_smp_sync.rst_out", "u_rst_smp_sync.sync_stage1"]
+reason = "reset port into its own synchronizer, asserted asynchronously and released on clk_smp"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_fh_n"]
+to     = ["u_rst_fh_sync.rst_out", "u_rst_fh_sync.sync_stage1"]
+reason = "reset port into its own synchronizer, asserted asynchronously and released on clk_fh"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_rst_core_sync.rst_out", "u_rst_core_sync.sync_stage1"]
+reason = "reset port into its own synchronizer, asserted asynchronously and released on clk_core"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_apb_n"]
+to     = ["u_rst_apb_sync.rst_out", "u_rst_apb_sync.sync_stage1"]
+reason = "reset port into its own synchronizer, asserted asynchronously and released on clk_apb"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset_apb.rst_out", "u_core_reset_smp.rst_out", "u_rst_core_sync.rst_out", "u_rst_smp_sync.rst_out", "u_smp_reset_apb.rst_out", "u_smp_reset_core.rst_out", "u_stream.stream_up"]
+reason = "domain resets and their copies into the reset copies of the other domains, and the stream level into its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_smp_out.storage"]
+to     = ["u_smp_out.rxc_i", "u_smp_out.rxc_q", "u_smp_out.rxc_valid"]
+reason = "output FIFO words, read in clk_smp only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_smp_in.storage"]
+to     = ["u_smp_in.head"]
+reason = "input FIFO words, read in clk_core only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_smp_events.held", "u_core_events.held"]
+to     = ["u_smp_events.cause_set", "u_core_events.cause_set"]
+reason = "held cause words, taken in clk_apb only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata"]
+to     = ["u_core_regs.access_write", "u_core_regs.access_word", "u_core_regs.access_wdata"]
+reason = "held register request, taken in clk_core only after the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.acknowledge_error", "u_core_regs.acknowledge_rdata"]
+to     = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "held read data and error flag, taken in clk_apb only after the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word on a word address, so the byte offset within a word is not decoded"
+
+# ------------------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------------------
 [[coverage.exclude]]

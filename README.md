@@ -11,33 +11,41 @@ use 32-bit APB, and a 264-bit fronthaul bus passes through from west to east.
 The block is implemented flat in ASAP7 at 1.0625 GHz with seven kit SRAM
 macros.
 
-![Placed layout](runs/placed.png)
+![Placed layout of run 003](runs/placed.png)
 
-**Status: not signed off.** The RTL passes its testbench and the placed
-design exists at full size, but placed timing at the slow corner is far from
-closed and the block has not been routed. See Open items.
+**Status: not signed off.** The re-pipelined RTL meets the clock at
+placement (run 003). The first full pass to GDS and through the whole
+sign-off run (run 004) was made on the trial RTL from before the engine fix,
+and failed as listed under Open items. The fixed RTL has not yet been routed.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. "Open" means not
-yet measured.
+Each figure names the commit and the run that produced it. Run 003 has the
+fixed RTL (commit d74b23c) and stops at placement. Run 004 has the trial RTL
+(commit 3a9e2a5) and goes through routing and `signoff run`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock | clk_core 1.0625 GHz (941.17 ps) at SS, 0.63 V, 100 C | placed setup WNS -635 ps, TNS -426.2 ns (ideal clocks) | 2ffa2e8, run 002 |
-| Throughput | at least 265.6 MS/s (`bench_msps`) | 265.62 MS/s | f5ca3b5, bench capacity run under `signoff run --only bench` |
-| Testbench | every run passes | 12 runs, 18 of 18 items, 31 s | f5ca3b5, `signoff run --only bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30; control bar met | f5ca3b5, `signoff run --only mutants` |
-| Size | about 50,000 placed instances (plan) | 148,258 placed instances; 133,575 synthesized cells | f5ca3b5 and 2ffa2e8, runs 001 and 002 |
-| Outline | 1.4:1, long side east-west, 52% start utilization | core 243.7 x 174.15 um (1.400:1), 52.3% at the start, 57.0% placed | 2ffa2e8, run 002 |
-| SLVT share | at most 35% of instances | 21.8% after placement | 2ffa2e8, run 002 |
-| Setup and hold, both modes, SS with 5% OCV; hold at FF | no violation | open: not routed | |
-| Port budgets | txref 1830, rx 1630 in, rxc 1830 out, fronthaul 1280, APB 5000 ps | in the SDC of both modes; `signoff run --early` sdc 23 of 23 items | 2ffa2e8, `make early` |
-| clk_core insertion delay | at most 350 ps with offsets | open: no tree at full size | |
-| clk_core skew | 80 ps unscheduled, offsets within 150 ps and 15 ps of plan | open: no tree at full size | |
-| Hold buffers | under 8% of standard-cell area | open | |
-| Routing layers | signals M1 to M7, M8 and M9 power | set in the flow; trial global route 0 overflow | 2ffa2e8, run 002 |
-| Static IR drop | within 3% per rail | open | |
+| Clock, placed | clk_core 941.17 ps at SS, 0.63 V, 100 C | setup WNS +63.3 ps, TNS 0 (ideal clocks) | d74b23c, run 003 |
+| Clock, routed | no setup or hold violation, both modes, SS to FF | setup -827 ps at SS (old engine); hold -21 ps at SS, -44 ps at FF | 3a9e2a5, run 004 |
+| Throughput | at least 265.6 MS/s (`bench_msps`) | 265.62 MS/s | e3643ba, `signoff run --only bench` |
+| Testbench | every run passes, under 40 s | 12 runs, 18 of 18 items, 16.6 s of simulation | e3643ba, `signoff run --only bench` |
+| Gate-level runs | the bench on the synthesized and final netlists | 24 of 24 | 3a9e2a5, run 004 |
+| Coverage | 90% of lines and branches | 99.9% and 99.9% | e3643ba, `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | e3643ba, `signoff run --only mutants` |
+| Size | about 50,000 placed instances (plan); at most 1.5 times 100,000 synthesized cells (limit) | 130,573 synthesized cells, 132,654 placed instances | d74b23c, run 003 |
+| Outline | 1.4:1, long side east-west, 52% start utilization | core 243.7 x 174.15 um (1.400:1), 52.3% at the start, 54.6% placed | d74b23c, run 003 |
+| SLVT share | at most 35% of instances | 21.2% routed | 3a9e2a5, run 004 |
+| clk_core insertion delay | at most 350 ps with offsets | 552.2 ps, mean 431.1 ps | 3a9e2a5, run 004 |
+| clk_core skew | 80 ps without offsets | 137.4 ps | 3a9e2a5, run 004 |
+| Skew schedule | offsets within 15 ps of plan | 2 of 4 scheduled pins within 15 ps | 3a9e2a5, run 004 |
+| Hold buffers | under 8% of standard-cell area | 1.26% | 3a9e2a5, run 004 |
+| Routing | M1 to M7, no router marker | 1 M4 spacing marker at a macro pin | 3a9e2a5, run 004 |
+| Layout rules | clean deck | 383 markers in 2 rules, all in power-grid via stacks | 3a9e2a5, run 004 |
+| LVS | layout matches netlist | pass | 3a9e2a5, run 004 |
+| Static IR drop | within 3% per rail, feed points 50 um apart on M9 | 5.58% on VDD, 4.32% on VSS | 3a9e2a5, run 004 |
+| Power | on the workload, typical corner | 112.1 mW (40.2 mW macros) | 3a9e2a5, run 004 |
+| Scan | 12 chains, shift simulation passes | pass on the routed netlist | 3a9e2a5, run 004 |
 
 ## Closed and open
 
@@ -45,60 +53,73 @@ Closed:
 
 - Specification, interface, design review record and test plan (doc/).
 - Full-size RTL at MEM_DEPTH 4 with all seven macros, bit-exact against the
-  Python models of the datapath and the RLS engine.
-- Self-checking testbench: all twelve runs pass, including the capacity run,
-  resets alone and together at their minimum lengths, the reset sweeps over
-  the crossings and the exact refit cases.
-- Constraints for `func` and `shift`, flow through placement with the
-  project's floorplan, macro, pin, power-grid and scan scripts, and the
-  placed-design checks.
+  Python models of the datapath and the RLS engine. The engine is
+  re-pipelined and the whole design meets clk_core after placement
+  (run 003).
+- Self-checking testbench with coverage and mutants above their bars.
+- Constraints for `func` and `shift`, and the flow from RTL to GDS with the
+  project's floorplan, macro, pin, power-grid, scan, clock-tree and routing
+  scripts.
+- The project's checks of the routed design (scripts/check_routed.tcl), the
+  scan shift simulation and the four-state check on the netlist, each seen
+  to fail on a spoiled input.
 
-Open:
+RTL freeze is declared at commit d74b23c. Later RTL changes need a reason
+from a report, a review or a failing test, recorded in runs/.
 
-- Placed timing misses by 635 ps, all in the RLS engine and the NCO. The
-  engine's first multiply-accumulate stage and its guard-to-counter path need
-  an extra register (run 002, section 3). This is the next work.
-- The size is 2.7 times the plan (run 001). The planned size is corrected and
-  the function kept, as the requirements allow. The flow to placement takes
-  about 44 minutes, and the whole of `make ci` about 50 minutes in a fresh
-  clone, against the 20 minutes that CI aims at. That run reproduced run
-  002's figures exactly (-635.137 ps, 148,258 instances).
-- Clock tree with the skew schedule, routing, GDS and the full sign-off run
-  have not been run at full size. The clock-tree hooks were tried only on a
-  small stand-in, where the matrices' read clocks could not reach -100 ps
-  behind the engine's clock gate.
-- `make signoff` and the hand-off views are not built yet.
-- Four mutants survive (Verification Plan, section 4).
+Open (signoff/pending lists each with its figure):
+
+- The fixed RTL has not been routed. Its routed timing, hold at FF and the
+  sign-off run on it are the next work.
+- The clk_core tree is far over its limits in run 004: 552 ps of insertion
+  and 137 ps of skew. The flow now builds it from SLVT buffers with 30-sink
+  leaves (run 004, section 4), not yet measured at full size. The skew
+  schedule met 2 of its 4 pins.
+- The power grid's M5 to M8 via stacks break two layout rules, and the
+  static drop is 5.6% against 3%. Both need a new grid and floorplan.
+- The crossings and the unread APB byte-address bits are entered in the
+  configuration after run 004.
+- Port skew (53 ps against 47 ps) and the slew of the capture clock gate's
+  enable came from a pass without design repair after the tree.
+- runs/signoff.csv has no recorded run.
+- `make ci` takes about 40 minutes, against the 20 minutes that CI aims at,
+  because the flow places the whole block.
+- The size is 2.6 times the plan's 50,000 instances; the planned size was
+  corrected with the function kept (run 001).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; rtl/mem/ holds the SRAM wrappers and the project's own models of the kit masters |
-| tb/ | self-checking testbench (`txnc_tb`) and the four-state check bench |
+| tb/ | self-checking testbench (`txnc_tb`), the four-state check bench and the scan shift bench |
 | model/ | bit-accurate Python models of the datapath and the RLS engine, and the generator of the refit test cases |
 | constraints/ | SDC by mode (`func`, `shift`) and the flow's own copy |
-| flow/ | ORFS configuration and the project's Tcl hooks (floorplan, macros, pins, power grid, scan, clock tree) |
-| scripts/ | the project's own checks (floorplan and scan targets, placed-design checks, four-state simulation) |
-| signoff/ | sign-off configuration of the level `txnc` and the specification's locked limits |
+| flow/ | ORFS configuration and the project's Tcl hooks by stage |
+| scripts/ | the project's own checks and the CI and sign-off sequences |
+| signoff/ | sign-off configuration of the level `txnc`, the specification's locked limits and the pending list |
 | doc/ | the specification (reStructuredText), interface, review record, integration notes and test plan |
-| runs/ | run table, run records, skew schedule and layout picture |
-| tests/cases/ | test inputs written here (refit cases, spoiled floorplan) |
+| runs/ | run table, run records, sign-off excerpt, skew schedule and layout picture |
+| tests/cases/ | test inputs written here (refit cases, spoiled floorplan, spoiled routed design, broken scan chains) |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` is signed off. It also uses OpenROAD-flow-scripts
 (`$FLOW_HOME`) with the ASAP7 platform where it lies, Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and GNU make.
+OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with NumPy, and GNU
+make. Detailed routing of the whole block needs about 43 GB of memory.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: `make ci` after installing what it uses |
-| `make ci` | `signoff run --only lock,design,bench,mutants`, the four-state check, the flow through global placement, the placed-design and floorplan checks (with the spoiled-input run that must fail), and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` |
+| `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage`, the four-state check, the flow through placement, the placed-design and floorplan checks (with the spoiled input that must fail), and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and placement into build/flow |
+| `make gds` | the flow on to the clock tree, routing, the final report and GDS |
+| `make signoff` | GDS, then `signoff run signoff/txnc.toml` and the project's routed checks, scan shift simulation and four-state check on the netlist |
+| `make handoff` | GDS, LEF, Liberty of both corners, netlist, SPEF and SDC into build/handoff |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
 committed. Without it, `make` builds into a plain `build/` folder.
