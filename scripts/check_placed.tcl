@@ -50,7 +50,8 @@ set asynchronous {rst_core_n rst_smp_n rst_fh_n rst_apb_n}
 # OpenSTA passes no clock through an ICG whose SE is held at 1, so in the
 # shift mode the registers behind the clock gates launch nothing, and what
 # they feed shows as unconstrained. Sign-off times them. Such an endpoint
-# is excused when every register in its fan-in is clocked from an ICG.
+# is excused when its own register, or every register in its fan-in, is
+# clocked from an ICG.
 proc driver_of {net} {
   while {$net ne "NULL"} {
     set source [$net getFirstOutput]
@@ -65,9 +66,20 @@ proc driver_of {net} {
   }
   return NULL
 }
+proc gated_register {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  set gate [driver_of [$clock getNet]]
+  return [expr {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]}]
+}
 proc behind_clock_gate {name} {
   if {[llength [set endpoint [get_ports -quiet $name]]] == 0} {
     set endpoint [get_pins $name]
+    if {[gated_register [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]]} {
+      return 1
+    }
   }
   set starts [get_fanin -to $endpoint -startpoints_only -flat]
   if {![llength $starts]} {
@@ -77,13 +89,7 @@ proc behind_clock_gate {name} {
     if {[get_property $start is_port]} {
       return 0
     }
-    set flop [sta::sta_to_db_inst [get_cells -of_objects $start]]
-    set clock [$flop findITerm CLK]
-    if {$clock eq "NULL"} {
-      return 0
-    }
-    set gate [driver_of [$clock getNet]]
-    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    if {![gated_register [sta::sta_to_db_inst [get_cells -of_objects $start]]]} {
       return 0
     }
   }
