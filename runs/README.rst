@@ -18,9 +18,12 @@ Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow
                  placement                                                                           cells)
 004    3a9e2a5   detailed route, GDS, -827      -762.2       -44        0         1, 383  148,743     24,766 (19,686
        (RTL)     full sign-off        (extr.)   (extr.)      (FF)                 (deck)             cells)
+005    d74b23c   clock tree and       -127.3    -10.2        -33.4      -         -      139,426     24,226 (19,146
+                 repair                                                                              cells)
 =====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
 
-Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779. Run
+Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
+run 005 the same RTL with the flow of commit 5e0b0a0. Run
 004 has the RTL of commit 3a9e2a5, before the engine fix, and its timing is
 that of the old engine, from extracted parasitics with the tree built. Its
 DRC column gives the router's markers and those of the sign-off deck.

@@ -27,6 +27,7 @@ fixed RTL (commit d74b23c) and stops at placement. Run 004 has the trial RTL
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Clock, placed | clk_core 941.17 ps at SS, 0.63 V, 100 C | setup WNS +63.3 ps, TNS 0 (ideal clocks) | d74b23c, run 003 |
+| Clock, after the tree | setup and hold met after repair | setup -127.3 ps (130 endpoints), hold -33.4 ps at a macro pin | d74b23c, run 005 |
 | Clock, routed | no setup or hold violation, both modes, SS to FF | setup -827 ps at SS (old engine); hold -21 ps at SS, -44 ps at FF | 3a9e2a5, run 004 |
 | Throughput | at least 265.6 MS/s (`bench_msps`) | 265.62 MS/s | e3643ba, `signoff run --only bench` |
 | Testbench | every run passes, under 40 s | 12 runs, 18 of 18 items, 16.6 s of simulation | e3643ba, `signoff run --only bench` |
@@ -36,10 +37,10 @@ fixed RTL (commit d74b23c) and stops at placement. Run 004 has the trial RTL
 | Size | about 50,000 placed instances (plan); at most 1.5 times 100,000 synthesized cells (limit) | 130,573 synthesized cells, 132,654 placed instances | d74b23c, run 003 |
 | Outline | 1.4:1, long side east-west, 52% start utilization | core 243.7 x 174.15 um (1.400:1), 52.3% at the start, 54.6% placed | d74b23c, run 003 |
 | SLVT share | at most 35% of instances | 21.2% routed | 3a9e2a5, run 004 |
-| clk_core insertion delay | at most 350 ps with offsets | 552.2 ps, mean 431.1 ps | 3a9e2a5, run 004 |
-| clk_core skew | 80 ps without offsets | 137.4 ps | 3a9e2a5, run 004 |
+| clk_core insertion delay | at most 350 ps with offsets | 552.2 ps, mean 431.1 ps (routed); mean 388.1 ps after the tree, with macro pins up to 1,103 ps | 3a9e2a5, run 004; d74b23c, run 005 |
+| clk_core skew | 80 ps without offsets | 137.4 ps (routed); 86.1 ps after the tree | 3a9e2a5, run 004; d74b23c, run 005 |
 | Skew schedule | offsets within 15 ps of plan | 2 of 4 scheduled pins within 15 ps | 3a9e2a5, run 004 |
-| Hold buffers | under 8% of standard-cell area | 1.26% | 3a9e2a5, run 004 |
+| Hold buffers | under 8% of standard-cell area | 1.26% routed; 4.39% after the tree | 3a9e2a5, run 004; d74b23c, run 005 |
 | Routing | M1 to M7, no router marker | 1 M4 spacing marker at a macro pin | 3a9e2a5, run 004 |
 | Layout rules | clean deck | 383 markers in 2 rules, all in power-grid via stacks | 3a9e2a5, run 004 |
 | LVS | layout matches netlist | pass | 3a9e2a5, run 004 |
@@ -69,12 +70,15 @@ from a report, a review or a failing test, recorded in runs/.
 
 Open (signoff/pending lists each with its figure):
 
-- The fixed RTL has not been routed. Its routed timing, hold at FF and the
-  sign-off run on it are the next work.
-- The clk_core tree is far over its limits in run 004: 552 ps of insertion
-  and 137 ps of skew. The flow now builds it from SLVT buffers with 30-sink
-  leaves (run 004, section 4), not yet measured at full size. The skew
-  schedule met 2 of its 4 pins.
+- The fixed RTL has been taken through the clock tree (run 005) but not
+  routed. Its routed timing, hold at FF and the sign-off run on it are the
+  next work.
+- The clk_core tree is over its limits: 552 ps of insertion and 137 ps of
+  skew routed in run 004. With SLVT buffers and 30-sink leaves the mean fell
+  to 388 ps and the skew to 86 ps in run 005, but the macro clock script
+  chained its own trim buffers and left the macro pins 300 to 650 ps late,
+  which cost 11,532 hold buffers and 127 ps of setup (run 005, section 2).
+  The skew schedule met 2 of its 4 pins in run 004.
 - The power grid's M5 to M8 via stacks break two layout rules, and the
   static drop is 5.6% against 3%. Both need a new grid and floorplan.
 - The crossings and the unread APB byte-address bits are entered in the
