@@ -52,7 +52,9 @@ proc tree_taps {net} {
   set taps [list [list $net [pin_arrival $driver] $x $y]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+    # The trims of pins moved earlier are no taps of the tree
+    if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]
+        && ![string match *_trim_* [$inst getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend taps {*}[tree_taps $output]
@@ -172,6 +174,7 @@ foreach entry $::macro_clock_pins {
   while {$built < $target - 7.5 && $added < 8} {
     set buffer [odb::dbInst_create $block $delay_cell "${trim_name}_$added"]
     set trimmed [odb::dbNet_create $block "${trim_name}_$added"]
+    $trimmed setSigType CLOCK
     lassign [beside_pin $iterm] trim_x trim_y
     $buffer setLocation $trim_x $trim_y
     $buffer setPlacementStatus PLACED
