@@ -63,8 +63,9 @@ eight.
 flow/cts_post.tcl must leave its own trim buffers out of the taps, mark
 the nets that it creates as clock nets, try taps by measured arrival
 rather than by the wire estimate, and use a delay cell rather than chains
-of BUFx2. Global routing and detailed routing of this RTL follow once the
-macro clocks land on plan.
+of BUFx2. The first two changes are made in commit e5be7ff and have not
+yet been run. Global routing and detailed routing of this RTL follow once
+the macro clocks land on plan.
 
 4 Not checked
 =============
