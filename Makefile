@@ -151,9 +151,8 @@ handoff: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/txnc.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/txnc.v
 	cp constraints/func.sdc constraints/shift.sdc constraints/txnc.sdc runs/skew_schedule.csv $(HANDOFF)/
-	for corner in slow fast; do \
-	  cp build/signoff/txnc/parasitics/$$corner.spef $(HANDOFF)/txnc_$$corner.spef || exit 1; \
-	done
+	cp build/signoff/txnc/parasitics/SS.spef $(HANDOFF)/txnc_slow.spef
+	cp build/signoff/txnc/parasitics/FF.spef $(HANDOFF)/txnc_fast.spef
 
 signoff: $(RESULTS)/6_final.gds
 	bash scripts/signoff.sh
