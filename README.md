@@ -16,13 +16,15 @@ macros.
 **Status: not signed off.** The re-pipelined RTL meets the clock at
 placement (run 003). The first full pass to GDS and through the whole
 sign-off run (run 004) was made on the trial RTL from before the engine fix,
-and failed as listed under Open items. The fixed RTL has not yet been routed.
+and failed as listed under Open items. The fixed RTL has been taken through
+the clock tree (run 005) but not yet routed.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Run 003 has the
-fixed RTL (commit d74b23c) and stops at placement. Run 004 has the trial RTL
-(commit 3a9e2a5) and goes through routing and `signoff run`.
+Each figure names the commit and the run that produced it. Runs 003 and 005
+have the fixed RTL (commit d74b23c): run 003 stops at placement and run 005
+at the clock tree. Run 004 has the trial RTL (commit 3a9e2a5) and goes
+through routing and `signoff run`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
