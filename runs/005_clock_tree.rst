@@ -38,6 +38,13 @@ The tool's own lines:
    [INFO RSZ-0032] Inserted 11532 hold buffers.
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
+Global routing then ran without its incremental repair
+(SKIP_INCREMENTAL_REPAIR=1) to see the congestion of this RTL: 0 overflow,
+26.0% of the resources used, M2 53.5%. Timed with the global-route estimate
+at the slow corner, setup was -716.7 ps (TNS -34.8 ns) at the enable and
+address pins of output bank 0 of the capture, whose clock comes about
+400 ps after the mean, and hold -44.3 ps.
+
 2 Diagnosis
 ===========
 
@@ -70,5 +77,5 @@ the macro clocks land on plan.
 4 Not checked
 =============
 
-No routing, extraction or sign-off run was made on this RTL. The figures
-rest on placement estimates.
+No detailed routing, extraction or sign-off run was made on this RTL. The
+figures rest on placement and global-route estimates.

@@ -18,8 +18,9 @@ Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow
                  placement                                                                           cells)
 004    3a9e2a5   detailed route, GDS, -827      -762.2       -44        0         1, 383  148,743     24,766 (19,686
        (RTL)     full sign-off        (extr.)   (extr.)      (FF)                 (deck)             cells)
-005    d74b23c   clock tree and       -127.3    -10.2        -33.4      -         -      139,426     24,226 (19,146
-                 repair                                                                              cells)
+005    d74b23c   clock tree and       -127.3    -10.2        -33.4      0         -      139,426     24,226 (19,146
+                 repair, global       (-716.7   (-34.8 at                                            cells)
+                 route                at GRT)   GRT)
 =====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and

@@ -29,7 +29,7 @@ through routing and `signoff run`.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Clock, placed | clk_core 941.17 ps at SS, 0.63 V, 100 C | setup WNS +63.3 ps, TNS 0 (ideal clocks) | d74b23c, run 003 |
-| Clock, after the tree | setup and hold met after repair | setup -127.3 ps (130 endpoints), hold -33.4 ps at a macro pin | d74b23c, run 005 |
+| Clock, after the tree | setup and hold met after repair | setup -127.3 ps (130 endpoints), hold -33.4 ps at a macro pin; -716.7 ps at global route, behind late macro clocks | d74b23c, run 005 |
 | Clock, routed | no setup or hold violation, both modes, SS to FF | setup -827 ps at SS (old engine); hold -21 ps at SS, -44 ps at FF | 3a9e2a5, run 004 |
 | Throughput | at least 265.6 MS/s (`bench_msps`) | 265.62 MS/s | e3643ba, `signoff run --only bench` |
 | Testbench | every run passes, under 40 s | 12 runs, 18 of 18 items, 16.6 s of simulation | e3643ba, `signoff run --only bench` |
