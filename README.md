@@ -88,7 +88,8 @@ Open (signoff/pending lists each with its figure):
 - Port skew (53 ps against 47 ps) and the slew of the capture clock gate's
   enable came from a pass without design repair after the tree.
 - runs/signoff.csv has no recorded run.
-- `make ci` takes about 40 minutes, against the 20 minutes that CI aims at,
+- `make ci` took about 33 minutes in a fresh clone at THREADS=4 (commit
+  d003b7d), against the 20 minutes that CI aims at,
   because the flow places the whole block.
 - The size is 2.6 times the plan's 50,000 instances; the planned size was
   corrected with the function kept (run 001).
