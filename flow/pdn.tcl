@@ -27,21 +27,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh. M8 runs in the gaps between the M6 pairs, so that the via stacks
-# below it never land on an M6 strap of the other rail. M9 has each rail
-# every 12.5 um, so that every fourth strap of a rail lies under a feed
-# point 50 um from the next.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8  -pitch 10.8 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+# M7 straps join M6 to the mesh. They are 0.288 um wide, the width of the
+# M6 straps, so that each V6 is one wide cut across the strap and no via
+# stack leaves a landing that breaks M6's width table. They take about a
+# tenth of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
+
+# Mesh. M8 and M9 carry no signals, so each rail gets a strap every 5.4 um
+# on M8 and every 6.25 um on M9, below the 1.805 um width at which the
+# technology asks for two cuts from below. Every eighth M9 strap of a rail
+# lies under a feed point, 50 um from the next.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1   -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 to M8 goes through via stacks on M7, which stays free for signals. The
-# default cut arrays break the V6 and V8 spacing rules, so the cuts are
-# spread out.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The default cut arrays break the V6, V7 and V8 spacing of the deck, so
+# the cuts are spread out
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------

@@ -3,10 +3,9 @@
 # ==============================================================================
 
 # Prints the [power] sources of the sign-off configuration for the database
-# in TXNC_ODB. VDD is fed on every fourth M9 strap from the west, at 50 um
-# steps from 25 um above the core's south edge. VSS takes the same grid
-# moved by 25 um in both directions, onto its nearest strap, so that the
-# bumps of the two rails alternate.
+# in TXNC_ODB. VDD is fed on the M9 straps nearest a 50 um grid that starts
+# 12.5 um inside the core's south-west corner. VSS takes the same grid moved
+# by 25 um in both directions, so that the bumps of the two rails alternate.
 
 read_db $::env(TXNC_ODB)
 set block [ord::get_db_block]
@@ -27,30 +26,31 @@ proc straps {net} {
   return [lsort -real -unique $centres]
 }
 
-# Every fourth strap (50 um at a pitch of 12.5 um), from the one nearest x
-proc every_fourth {centres x} {
+# Straps 50 um apart, from the one nearest x
+proc every_step {centres x} {
   set first 0
   for {set i 0} {$i < [llength $centres]} {incr i} {
     if {abs([lindex $centres $i] - $x) < abs([lindex $centres $first] - $x) - 1e-6} {
       set first $i
     }
   }
+  set pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+  set stride [expr {int(round($::step / $pitch))}]
   set picked {}
-  for {set i $first} {$i < [llength $centres]} {incr i 4} {
+  for {set i $first} {$i < [llength $centres]} {incr i $stride} {
     lappend picked [lindex $centres $i]
   }
   return $picked
 }
 
+set west   [expr {[$core xMin] / double($dbu)}]
 set bottom [expr {[$core yMin] / double($dbu)}]
 set top    [expr {[$core yMax] / double($dbu)}]
-set vdd [straps VDD]
-set west [lindex $vdd 0]
 
-foreach {net shift} {VDD 0.0 VSS 25.0} {
+foreach {net shift} {VDD 12.5 VSS 37.5} {
   set points {}
-  foreach column [every_fourth [straps $net] [expr {$west + $shift}]] {
-    for {set y [expr {$bottom + 25.0 + $shift}]} {$y < $top} {set y [expr {$y + $step}]} {
+  foreach column [every_step [straps $net] [expr {$west + $shift}]] {
+    for {set y [expr {$bottom + $shift}]} {$y < $top} {set y [expr {$y + $step}]} {
       lappend points [format {["M9", %.3f, %.3f]} $column $y]
     }
   }

@@ -185,5 +185,5 @@ reason = "the refit sequence has nine states in four bits and leaves reset at R_
 # scripts/feed_points.tcl from the placed database (the grid is fixed at the
 # floorplan).
 [power]
-sources.VDD = [["M9", 11.328, 27.160], ["M9", 11.328, 77.160], ["M9", 11.328, 127.160], ["M9", 61.328, 27.160], ["M9", 61.328, 77.160], ["M9", 61.328, 127.160], ["M9", 111.328, 27.160], ["M9", 111.328, 77.160], ["M9", 111.328, 127.160], ["M9", 161.328, 27.160], ["M9", 161.328, 77.160], ["M9", 161.328, 127.160], ["M9", 211.328, 27.160], ["M9", 211.328, 77.160], ["M9", 211.328, 127.160]]
-sources.VSS = [["M9", 30.078, 52.160], ["M9", 30.078, 102.160], ["M9", 30.078, 152.160], ["M9", 80.078, 52.160], ["M9", 80.078, 102.160], ["M9", 80.078, 152.160], ["M9", 130.078, 52.160], ["M9", 130.078, 102.160], ["M9", 130.078, 152.160], ["M9", 180.078, 52.160], ["M9", 180.078, 102.160], ["M9", 180.078, 152.160], ["M9", 230.078, 52.160], ["M9", 230.078, 102.160], ["M9", 230.078, 152.160]]
+sources.VDD = [["M9", 13.453, 14.660], ["M9", 13.453, 64.660], ["M9", 13.453, 114.660], ["M9", 13.453, 164.660], ["M9", 63.453, 14.660], ["M9", 63.453, 64.660], ["M9", 63.453, 114.660], ["M9", 63.453, 164.660], ["M9", 113.453, 14.660], ["M9", 113.453, 64.660], ["M9", 113.453, 114.660], ["M9", 113.453, 164.660], ["M9", 163.453, 14.660], ["M9", 163.453, 64.660], ["M9", 163.453, 114.660], ["M9", 163.453, 164.660], ["M9", 213.453, 14.660], ["M9", 213.453, 64.660], ["M9", 213.453, 114.660], ["M9", 213.453, 164.660]]
+sources.VSS = [["M9", 41.578, 39.660], ["M9", 41.578, 89.660], ["M9", 41.578, 139.660], ["M9", 91.578, 39.660], ["M9", 91.578, 89.660], ["M9", 91.578, 139.660], ["M9", 141.578, 39.660], ["M9", 141.578, 89.660], ["M9", 141.578, 139.660], ["M9", 191.578, 39.660], ["M9", 191.578, 89.660], ["M9", 191.578, 139.660], ["M9", 241.578, 39.660], ["M9", 241.578, 89.660], ["M9", 241.578, 139.660]]
