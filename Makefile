@@ -25,13 +25,14 @@ REPORTS = $(WORK)/reports/asap7/txnc/base
 RTL = $(shell jq -r '.files[]' design.json)
 SDC = constraints/flow.sdc constraints/txnc.sdc
 
-.PHONY: all synth floorplan place cts route final gds
+.PHONY: all synth floorplan place cts grt route final gds
 all: place
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
+grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_route.odb
 final:     $(RESULTS)/6_final.odb
 gds:       $(RESULTS)/6_final.gds
@@ -79,11 +80,14 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_2_place_iop.odb flow/supplies.tcl
 # Clock tree, routing and finishing
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl runs/skew_schedule.csv
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_schedule.tcl runs/skew_schedule.csv
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route.mk
-	$(ORFS) do-route
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/grt_pre.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl
 	$(ORFS) do-final

@@ -9,3 +9,9 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
+
+# The repair after global routing fixes slew and load with 10% to spare,
+# because sign-off extracts its own parasitics from the routed layout.
+# Set here so that the placement's repair is unchanged.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN)  10

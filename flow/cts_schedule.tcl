@@ -1,0 +1,503 @@
+# ==============================================================================
+# cts_schedule.tcl : macro clock pins and port registers on their taps
+# ==============================================================================
+
+# Sourced by cts_post.tcl after the tree is built, with the macro clock
+# pins still off it. Hooks run inside a procedure, so the state that the
+# procedures share is global.
+
+# ------------------------------------------------------------------------------
+# Skew schedule
+# ------------------------------------------------------------------------------
+
+# Planned offset of each macro clock pin against the mean register arrival
+# of clk_core. Pins that the table leaves out are balanced (offset 0).
+set ::schedule {}
+set file [open $::env(TXNC_SKEW_SCHEDULE)]
+gets $file
+while {[gets $file line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign [split $line ,] master pin planned
+  dict set ::schedule $master/$pin $planned
+}
+close $file
+
+set ::block [ord::get_db_block]
+set ::dbu   [$::block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Arrivals and taps
+# ------------------------------------------------------------------------------
+
+# Rising arrival (ps) of clk_core at a pin at the slow corner, midway
+# between early and late, as the mean of the registers is taken
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $found clk_core slow]} {
+    return ""
+  }
+  return [expr {[dict get $found clk_core slow] * 1e12}]
+}
+
+proc is_trim {inst} {
+  return [string match *_trim_* [$inst getName]]
+}
+
+proc is_tree_buffer {inst} {
+  return [expr {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]] && ![is_trim $inst]}]
+}
+
+# Tree nets below a root, each with its driver's arrival and location. The
+# trims of other pins are no taps.
+proc tree_taps {net} {
+  set source [$net getFirstOutput]
+  if {$source ne "NULL"} {
+    set driver "[[$source getInst] getName]/[[$source getMTerm] getName]"
+    lassign [$source getAvgXY] - x y
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    set driver [$bterm getName]
+    lassign [$bterm getFirstPinLocation] - x y
+  }
+  set taps [list [list $net [pin_arrival $driver] $x $y]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend taps {*}[tree_taps $output]
+      }
+    }
+  }
+  return $taps
+}
+
+# Net at the top of the buffered tree that holds a net
+proc tree_root {net} {
+  while {1} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || ![is_tree_buffer [$source getInst]]} {
+      return $net
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+}
+
+# A point in the rows 4 um off the macro edge that holds the pin, so that
+# cells added for the pin never land on the macro or its pin channel. A
+# register's cells go on the register.
+proc beside_pin {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] - x y
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+      set x [expr {[$box xMin] - 4 * $::dbu}]
+    } else {
+      set x [expr {[$box xMax] + 4 * $::dbu}]
+    }
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+proc place_at {inst location} {
+  lassign $location x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc attach {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# ------------------------------------------------------------------------------
+# Movers
+# ------------------------------------------------------------------------------
+
+# A pin with a clock gate of its own goes back on the gate, and moves with
+# it. The gate goes beside the pin, so that its output drives no long
+# wire, and its input may go on any net of the main tree, because a shared
+# gate arrives too late for an early pin. Every other pin stays off its net
+# until its tap is chosen, so that it loads no root while the mean is
+# taken, and moves within the tree of its own root: the main tree, or the
+# tree below a shared gate.
+set ::main_root [[$::block findBTerm clk_core] getNet]
+set ::pins {}
+foreach inst [$::block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set property [odb::dbStringProperty_find $inst clock_root_$pin]
+    if {$pin ni {clk wclk rclk} || $property eq "NULL"} {
+      continue
+    }
+    set root [$::block findNet [$property getValue]]
+    set planned 0
+    if {[dict exists $::schedule [[$inst getMaster] getName]/$pin]} {
+      set planned [dict get $::schedule [[$inst getMaster] getName]/$pin]
+    }
+    set mover $iterm
+    set tree  [tree_root $root]
+    set source [$root getFirstOutput]
+    if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]
+        && [llength [$root getITerms]] == 1} {
+      set gate [$source getInst]
+      $iterm connect $root
+      place_at $gate [beside_pin $iterm]
+      set mover [$gate findITerm CLK]
+      set tree  $::main_root
+    }
+    dict set ::pins "[$inst getName]/$pin" [dict create iterm $iterm mover $mover \
+      tree $tree planned $planned trims {} kind macro root $root]
+  }
+}
+
+# A pin without a gate of its own gets a buffer beside it, which then moves
+# in its place. The tap's wire then ends in a small load, as for a gate,
+# and the macro pin's 25 fF never slows a tree net that also clocks
+# registers. Its input stays open until the taps are known.
+set ::drive_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+foreach name [dict keys $::pins] {
+  set iterm [dict get $::pins $name iterm]
+  if {[dict get $::pins $name mover] ne $iterm} {
+    continue
+  }
+  set base "[string map {/ _ \\ {} [ {} ] {}} $name]_trim"
+  set buffer [odb::dbInst_create $::block $::drive_cell "${base}_drive"]
+  set net [odb::dbNet_create $::block "${base}_drive"]
+  $net setSigType CLOCK
+  place_at $buffer [beside_pin $iterm]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  dict set ::pins $name mover [$buffer findITerm A]
+}
+estimate_parasitics -placement
+
+set ::mean [mean_clock_arrival clk_core slow]
+puts [format "cts_schedule: mean register arrival of clk_core %.1f ps" $::mean]
+
+# Taps of each tree, and the delay from the mover's input to the clock pin,
+# through its gate or buffer
+set ::taps {}
+proc add_taps {tree} {
+  if {![dict exists $::taps $tree]} {
+    dict set ::taps $tree [tree_taps $tree]
+  }
+}
+foreach name [dict keys $::pins] {
+  add_taps [dict get $::pins $name tree]
+}
+
+# Each open buffer input goes on the nearest tap, a short wire on a net
+# that the tree already drives, so that its lag can be measured
+foreach name [dict keys $::pins] {
+  set mover [dict get $::pins $name mover]
+  if {[$mover getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$mover getAvgXY] - x y
+  set nearest ""
+  foreach tap [dict get $::taps [dict get $::pins $name tree]] {
+    lassign $tap net time tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$time ne "" && ($nearest eq "" || $distance < $nearest_distance)} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  $mover connect $nearest
+}
+estimate_parasitics -placement
+
+foreach name [dict keys $::pins] {
+  set mover [dict get $::pins $name mover]
+  set lag [expr {[pin_arrival $name] - [pin_arrival "[[$mover getInst] getName]/[[$mover getMTerm] getName]"]}]
+  dict set ::pins $name lag $lag
+  dict set ::pins $name target [expr {$::mean + [dict get $::pins $name planned]}]
+}
+
+# Registers on port paths must lie near the mean, since the port budgets
+# count from it. Those that a port reaches at D or SI, or that drive a
+# port, through buffers and inverters alone, and lie more than 30 ps off
+# the mean, move within their own tree like the macro pins.
+proc port_registers {} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst   [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin    [[$iterm getMTerm] getName]
+          if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          if {[regexp {^(SDF|DFF)} $master]} {
+            if {!$input || $pin in {D SI}} {
+              lappend found $inst
+            }
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set other [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+            if {$other ne "NULL"} {
+              lappend next $other
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set port_count 0
+foreach inst [port_registers] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set name "[$inst getName]/CLK"
+  set arrival [pin_arrival $name]
+  if {$arrival eq ""} {
+    continue
+  }
+  incr port_count
+  if {abs($arrival - $::mean) <= 30.0} {
+    continue
+  }
+  set tree [tree_root [$clock_pin getNet]]
+  add_taps $tree
+  dict set ::pins $name [dict create iterm $clock_pin mover $clock_pin tree $tree \
+    planned 0 trims {} lag 0.0 target $::mean kind register]
+  puts [format "cts_schedule: port register %s at %+.1f ps from the mean" $name [expr {$arrival - $::mean}]]
+}
+puts "cts_schedule: $port_count clk_core port registers"
+
+# ------------------------------------------------------------------------------
+# Tap choice
+# ------------------------------------------------------------------------------
+
+# Tap whose predicted arrival at the mover lies nearest to, and not after,
+# the latest arrival allowed, or else the earliest. The wire term per um is
+# fitted after the first round.
+set ::wire_ps_per_um 0.15
+proc pick_tap {name latest} {
+  set mover [dict get $::pins $name mover]
+  lassign [$mover getAvgXY] - x y
+  set best ""
+  set best_time ""
+  set earliest ""
+  set earliest_time ""
+  foreach tap [dict get $::taps [dict get $::pins $name tree]] {
+    lassign $tap net time tap_x tap_y
+    if {$time eq ""} {
+      continue
+    }
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+    set wire $::wire_ps_per_um
+    if {[dict exists $::pins $name wire]} {
+      set wire [dict get $::pins $name wire]
+    }
+    set predicted [expr {$time + $wire * $distance + [dict get $::pins $name lag]}]
+    if {$earliest eq "" || $predicted < $earliest_time} {
+      set earliest $tap
+      set earliest_time $predicted
+    }
+    if {$predicted <= $latest && ($best eq "" || $predicted > $best_time)} {
+      set best $tap
+      set best_time $predicted
+    }
+  }
+  if {$best eq ""} {
+    return $earliest
+  }
+  return $best
+}
+
+proc measure_all {} {
+  estimate_parasitics -placement
+  foreach name [dict keys $::pins] {
+    dict set ::pins $name built [pin_arrival $name]
+  }
+}
+
+# Round 1: every mover on its predicted tap
+foreach name [dict keys $::pins] {
+  set tap [pick_tap $name [expr {[dict get $::pins $name target] + 2.0}]]
+  attach [dict get $::pins $name mover] [lindex $tap 0]
+  dict set ::pins $name tap $tap
+}
+measure_all
+
+# The wire term from the movers far from their tap
+set fitted {}
+foreach name [dict keys $::pins] {
+  lassign [dict get $::pins $name tap] net time tap_x tap_y
+  lassign [[dict get $::pins $name mover] getAvgXY] - x y
+  set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+  if {$distance > 20.0} {
+    lappend fitted [expr {([dict get $::pins $name built] - $time - [dict get $::pins $name lag]) / $distance}]
+  }
+}
+if {[llength $fitted]} {
+  set ::wire_ps_per_um [expr {max(0.0, [tcl::mathop::+ {*}$fitted] / [llength $fitted])}]
+}
+puts [format "cts_schedule: wire term %.3f ps/um from %d movers" $::wire_ps_per_um [llength $fitted]]
+
+# Rounds 2 to 4: a mover that came out late, or early by more than a trim,
+# tries another tap, with a wire term of its own from its last tap
+proc tap_distance {name} {
+  lassign [dict get $::pins $name tap] net time tap_x tap_y
+  lassign [[dict get $::pins $name mover] getAvgXY] - x y
+  return [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+}
+for {set round 2} {$round <= 4} {incr round} {
+  set moved 0
+  foreach name [dict keys $::pins] {
+    set built  [dict get $::pins $name built]
+    set target [dict get $::pins $name target]
+    if {$built <= $target + 5.0 && $built >= $target - 15.0} {
+      continue
+    }
+    set distance [tap_distance $name]
+    if {$distance > 10.0} {
+      set time [lindex [dict get $::pins $name tap] 1]
+      dict set ::pins $name wire [expr {max(0.0, ($built - $time - [dict get $::pins $name lag]) / $distance)}]
+    }
+    set latest [expr {$built > $target ? $target - 3.0 : $target + 2.0}]
+    set tap [pick_tap $name $latest]
+    if {$tap ne "" && [lindex $tap 0] ne [lindex [dict get $::pins $name tap] 0]} {
+      attach [dict get $::pins $name mover] [lindex $tap 0]
+      dict set ::pins $name previous [list [dict get $::pins $name tap] $built]
+      dict set ::pins $name tap $tap
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  measure_all
+
+  # A move that landed further from the target than before is undone
+  set undone 0
+  foreach name [dict keys $::pins] {
+    if {![dict exists $::pins $name previous]} {
+      continue
+    }
+    lassign [dict get $::pins $name previous] tap built
+    dict unset ::pins $name previous
+    set target [dict get $::pins $name target]
+    if {abs($built - $target) < abs([dict get $::pins $name built] - $target)} {
+      attach [dict get $::pins $name mover] [lindex $tap 0]
+      dict set ::pins $name tap $tap
+      incr undone
+    }
+  }
+  if {$undone} {
+    measure_all
+  }
+  puts "cts_schedule: tap round $round, $moved movers moved, $undone undone"
+}
+
+# ------------------------------------------------------------------------------
+# Trims
+# ------------------------------------------------------------------------------
+
+# Trims are SLVT BUFx2, the finest step at hand, chained beside the pin
+# ahead of the mover, which they drive with a short wire. Each
+# round sets every pin's count from the delay that one buffer adds, so
+# that the counts settle in two or three rounds.
+set ::delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set ::trim_ps 16.0
+proc set_trims {name count} {
+  set mover [dict get $::pins $name mover]
+  foreach trim [dict get $::pins $name trims] {
+    set output [[$trim findITerm Y] getNet]
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $output
+  }
+  set trims {}
+  set drive [lindex [dict get $::pins $name tap] 0]
+  set base "[string map {/ _ \\ {} [ {} ] {}} $name]_trim"
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $::block $::delay_cell "${base}_$i"]
+    set net [odb::dbNet_create $::block "${base}_$i"]
+    $net setSigType CLOCK
+    place_at $buffer [beside_pin [dict get $::pins $name iterm]]
+    [$buffer findITerm A] connect $drive
+    [$buffer findITerm Y] connect $net
+    set drive $net
+    lappend trims $buffer
+  }
+  attach $mover $drive
+  dict set ::pins $name trims $trims
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach name [dict keys $::pins] {
+    set count [llength [dict get $::pins $name trims]]
+    set short [expr {[dict get $::pins $name target] - [dict get $::pins $name built]}]
+    if {abs($short) <= 5.0 || ($short < 0 && $count == 0)} {
+      continue
+    }
+    set wanted [expr {max(0, min(12, $count + int(round($short / $::trim_ps))))}]
+    if {$wanted != $count} {
+      dict set ::pins $name before [list [dict get $::pins $name built] $count]
+      set_trims $name $wanted
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  measure_all
+
+  # The delay of one trim, from the pins that changed in the first round
+  set steps {}
+  foreach name [dict keys $::pins] {
+    if {[dict exists $::pins $name before]} {
+      lassign [dict get $::pins $name before] built_before count_before
+      set added [expr {[llength [dict get $::pins $name trims]] - $count_before}]
+      set gain [expr {[dict get $::pins $name built] - $built_before}]
+      dict unset ::pins $name before
+      if {$added != 0 && $gain * $added > 0} {
+        lappend steps [expr {double($gain) / $added}]
+      }
+    }
+  }
+  if {[llength $steps] && $round == 0} {
+    set ::trim_ps [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+  }
+  puts [format "cts_schedule: trim round %d, %d pins changed, %.1f ps a trim" $round $changed $::trim_ps]
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/skew_schedule.rpt w]
+puts $report [format "%-64s %8s %8s %8s %6s" pin planned target built trims]
+foreach name [lsort [dict keys $::pins]] {
+  set built [dict get $::pins $name built]
+  puts $report [format "%-64s %8.1f %8.1f %8.1f %6d" $name [dict get $::pins $name planned] \
+    [dict get $::pins $name target] $built [llength [dict get $::pins $name trims]]]
+  puts [format "cts_schedule: %-64s planned %6.1f built %+6.1f ps from the mean, %d trims" \
+    $name [dict get $::pins $name planned] [expr {$built - $::mean}] \
+    [llength [dict get $::pins $name trims]]]
+}
+puts $report [format "mean register arrival of clk_core at the slow corner %.1f ps" $::mean]
+close $report
