@@ -126,10 +126,9 @@ west column to its stage-two register in the east column.
 
 The grid runs from the M1 and M2 rails to a mesh on M8 and M9. M5 and M6
 straps cover the whole core, the macros included, and reach each macro's M4
-supply bars through V4 vias. M7 carries no strap, so it stays free for
-signals, and the mesh is joined to M5 through via stacks at every crossing of
-an M5 strap with an M8 strap. The layers are listed in the following table,
-with pitches per rail pair.
+supply bars through V4 vias. M7 straps of the width of the M6 straps join
+M6 to the mesh, so that every V6 is one wide cut across both straps. The
+layers are listed in the following table, with pitches per rail pair.
 
 =====  ==========  ==========  ==========  ============================================
 Layer  Direction   Width (um)  Pitch (um)  Connection
@@ -137,17 +136,28 @@ Layer  Direction   Width (um)  Pitch (um)  Connection
 M1     horizontal  0.018       0.54        rails, to M2
 M2     horizontal  0.018       0.54        rails, to M5 by stacks
 M5     vertical    0.120       5.4         to M6, to macro M4 bars
-M6     horizontal  0.288       5.4         to M5
-M8     horizontal  1.600       10.8        to M5 by V5 to V7 stacks, to M9
-M9     vertical    1.600       12.5        block pins
+M6     horizontal  0.288       5.4         to M5 and M7
+M7     vertical    0.288       5.4         to M6 and M8
+M8     horizontal  1.600       5.4         to M7 and M9
+M9     vertical    1.800       6.25        block pins
 =====  ==========  ==========  ==========  ============================================
 
-M8 straps lie in the gaps between the M6 strap pairs, because a via stack that
-lands on an M6 strap of the other rail would cut it. The cuts of the stacks
-and of V8 are spread to pitches of 0.078 and 0.114 um, because the default
-arrays break the spacing rules of V6 and V8. The rails are fed from M9 at
-points 50 um apart for each rail, the bump pitch of the radio-unit top, so
-every fourth M9 strap of a rail carries feed points at 50 um steps along it.
+An earlier grid joined M8 to M5 through via stacks and left M7 free. Each
+stack then left an M6 landing as tall as the M8 strap, which breaks the M6
+width rule, and thin M7 pads that break the V7 enclosure rule (383 markers
+in run 004). The M7 straps take about a tenth of the M7 tracks, a layer that
+global routing leaves almost empty. M8 and M9 carry no signals, so they are
+dense: each rail has a strap every 5.4 um on M8 and every 6.25 um on M9,
+both below the 1.805 um width above which the technology asks for two cuts.
+The cuts of V6, V7 and V8 are spread to pitches of 0.078, 0.078 and
+0.114 um, because the default arrays break the spacing rules of the deck.
+
+The rails are fed from M9 at points 50 um apart for each rail, the bump
+pitch of the radio-unit top. The VDD points lie on the M9 straps nearest a
+50 um grid that starts 12.5 um inside the south-west corner of the core,
+and the VSS points on the same grid moved by 25 um in both directions, so
+no part of the core is more than about 40 um from a point of either rail.
+scripts/feed_points.tcl writes them into the sign-off configuration.
 
 5 Scan
 ======
@@ -182,17 +192,27 @@ placement step.
 The tree is built from SLVT BUFx12 buffers with leaf clusters of at most 30
 sinks, and clock nets are routed from M5 up. Clock wires are estimated on
 M5, whose resistance of 19 ohm/um is far below the platform's clock default
-of 51 ohm/um. The tree builder would put the macros on a tree of their own,
-so every macro clock pin is taken off its net before the tree is built.
-After the tree, every pin goes back on its net, the mean register arrival
-is taken, and each pin is moved to the tree net that brings it nearest its
-planned arrival without passing it, with buffers 4 um off the macro edge to
-trim a remaining shortfall. A pin with an offset has a clock gate of its own
-(Clocking and Resets, section 1.1), and that gate is moved with its input to
-any net of the main tree and placed beside the pin. Arrivals are taken at
-the slow corner, midway between early and late, as the mean is. The planned
-offsets are kept in runs/skew_schedule.csv and listed in the following table.
-Every other macro clock pin is balanced with the registers (offset 0).
+of 51 ohm/um. Every clock gate is made an SLVT ICGx4 before the tree is
+built, because the synthesized ICGx1 of the engine gate took 560 ps into the
+root of its 5,900-sink tree.
+
+The tree builder would put the macros on a tree of their own, so every macro
+clock pin is taken off its net before the tree is built
+(flow/cts_pre.tcl), and hung back after it by flow/cts_schedule.tcl. The
+mean register arrival is taken while the pins are still off. A pin with an
+offset has a clock gate of its own (Clocking and Resets, section 1.1), which
+is placed beside the pin and whose input may go on any net of the main tree.
+Every other pin gets an SLVT BUFx6f beside it, which moves in its place, so
+that no tree net that clocks registers carries the 25 fF of a macro clock
+pin. Each gate or buffer is then put on the tree net whose measured arrival,
+plus a wire term fitted for that pin, brings the pin nearest its planned
+arrival without passing it, in up to four rounds, and SLVT BUFx2 trims of
+about 17 ps each take up a remaining shortfall. Registers on port paths that
+lie more than 30 ps from the mean are moved in the same way. Arrivals are
+taken at the slow corner, midway between early and late, as the mean is.
+The planned offsets are kept in runs/skew_schedule.csv and listed in the
+following table. Every other macro clock pin is balanced with the registers
+(offset 0).
 
 ==============================  ============  =============================================
 Clock pin                       Offset (ps)   Paths served

@@ -41,8 +41,9 @@ about the Y axis only if the fronthaul direction is reversed with it. The
 copies must not be turned by 90 degrees, because the macro pins inside lie on
 M4 and the bus crosses the macros on M6.
 
-M8 and M9 carry the block's power mesh. The top must feed each rail from M9
-at points no more than 50 um apart, the assumed bump pitch. The block's own
+M8 and M9 carry the block's power mesh, with a strap of each rail every
+6.25 um on M9. The top must feed each rail from M9 at points no more than
+50 um apart, the assumed bump pitch. The block's own
 static drop is held within the specification's 3% per rail at those feed
 points, and the top's share of the drop adds to it.
 
