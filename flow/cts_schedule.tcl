@@ -168,9 +168,9 @@ foreach name [dict keys $::pins] {
   if {[dict get $::pins $name mover] ne $iterm} {
     continue
   }
-  set base "[string map {/ _ \\ {} [ {} ] {}} $name]_trim"
+  set base "[string map {/ _ . _ \\ {} [ {} ] {}} $name]_trim"
   set buffer [odb::dbInst_create $::block $::drive_cell "${base}_drive"]
-  set net [odb::dbNet_create $::block "${base}_drive"]
+  set net [odb::dbNet_create $::block "${base}_drive_clock"]
   $net setSigType CLOCK
   place_at $buffer [beside_pin $iterm]
   [$buffer findITerm Y] connect $net
@@ -416,6 +416,9 @@ for {set round 2} {$round <= 4} {incr round} {
 # Trims
 # ------------------------------------------------------------------------------
 
+# Net names differ from cell names and hold no dot, because the netlist
+# reader stops on a cell and a signal of one name, and the parasitics
+# reader takes a dot for a hierarchy divider.
 # Trims are SLVT BUFx2, the finest step at hand, chained beside the pin
 # ahead of the mover, which they drive with a short wire. Each
 # round sets every pin's count from the delay that one buffer adds, so
@@ -431,10 +434,10 @@ proc set_trims {name count} {
   }
   set trims {}
   set drive [lindex [dict get $::pins $name tap] 0]
-  set base "[string map {/ _ \\ {} [ {} ] {}} $name]_trim"
+  set base "[string map {/ _ . _ \\ {} [ {} ] {}} $name]_trim"
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $::block $::delay_cell "${base}_$i"]
-    set net [odb::dbNet_create $::block "${base}_$i"]
+    set net [odb::dbNet_create $::block "${base}_${i}_clock"]
     $net setSigType CLOCK
     place_at $buffer [beside_pin [dict get $::pins $name iterm]]
     [$buffer findITerm A] connect $drive

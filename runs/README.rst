@@ -21,6 +21,8 @@ Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow
 005    d74b23c   clock tree and       -127.3    -10.2        -33.4      0         -      139,426     24,226 (19,146
                  repair, global       (-716.7   (-34.8 at                                            cells)
                  route                at GRT)   GRT)
+006    d74b23c   detailed route, GDS, +1.9      0            -6.8       0         1, 0    -          18,417 cells
+       (RTL)     full sign-off        (extr.)   (extr.)      (SS)
 =====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -28,6 +30,10 @@ run 005 the same RTL with the flow of commit 5e0b0a0. Run
 004 has the RTL of commit 3a9e2a5, before the engine fix, and its timing is
 that of the old engine, from extracted parasitics with the tree built. Its
 DRC column gives the router's markers and those of the sign-off deck.
+
+Run 006 has the RTL of commit d74b23c and the flow of commit 9481f67. Its
+instance count is left out because the count of the final netlist was not
+read (006_routed_pass.rst, section 3).
 
 The skew schedule (skew_schedule.csv) lists the planned clock offsets. Its
 routed column holds the offsets of run 004, measured by
