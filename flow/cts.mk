@@ -10,10 +10,6 @@ export POST_CTS_TCL           = flow/cts_post.tcl
 export TXNC_SKEW_SCHEDULE     = runs/skew_schedule.csv
 export TXNC_REPAIR           ?= setup hold
 
-# The stock metrics report after the tree takes minutes on this block and
-# feeds nothing that the project reads
-export SKIP_REPORT_METRICS    = 1
-
 # Hold is repaired 15 ps beyond zero, for the difference between the flow's
 # parasitics and those that sign-off extracts
 export HOLD_SLACK_MARGIN      = 15
