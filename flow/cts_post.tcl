@@ -6,11 +6,13 @@
 # constraints are read again first
 set ::clock_tree_built 1
 read_sdc $::env(TXNC_SDC)
+read_sdc constraints/hold_margin.sdc
 
 # A saved copy of this point lets the schedule be tried alone
 if {[info exists ::env(TXNC_CTS_SNAPSHOT)]} {
   write_db $::env(TXNC_CTS_SNAPSHOT)
 }
+source flow/cts_leaves.tcl
 source flow/cts_schedule.tcl
 
 # ------------------------------------------------------------------------------

@@ -168,7 +168,7 @@ foreach name [dict keys $::pins] {
   if {[dict get $::pins $name mover] ne $iterm} {
     continue
   }
-  set base "[string map {/ _ . _ \\ {} [ {} ] {}} $name]_trim"
+  set base "[string map {/ _ . _ \\ {} [ {} ] {} $ {}} $name]_trim"
   set buffer [odb::dbInst_create $::block $::drive_cell "${base}_drive"]
   set net [odb::dbNet_create $::block "${base}_drive_clock"]
   $net setSigType CLOCK
@@ -181,46 +181,6 @@ estimate_parasitics -placement
 
 set ::mean [mean_clock_arrival clk_core slow]
 puts [format "cts_schedule: mean register arrival of clk_core %.1f ps" $::mean]
-
-# Taps of each tree, and the delay from the mover's input to the clock pin,
-# through its gate or buffer
-set ::taps {}
-proc add_taps {tree} {
-  if {![dict exists $::taps $tree]} {
-    dict set ::taps $tree [tree_taps $tree]
-  }
-}
-foreach name [dict keys $::pins] {
-  add_taps [dict get $::pins $name tree]
-}
-
-# Each open buffer input goes on the nearest tap, a short wire on a net
-# that the tree already drives, so that its lag can be measured
-foreach name [dict keys $::pins] {
-  set mover [dict get $::pins $name mover]
-  if {[$mover getNet] ne "NULL"} {
-    continue
-  }
-  lassign [$mover getAvgXY] - x y
-  set nearest ""
-  foreach tap [dict get $::taps [dict get $::pins $name tree]] {
-    lassign $tap net time tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$time ne "" && ($nearest eq "" || $distance < $nearest_distance)} {
-      set nearest $net
-      set nearest_distance $distance
-    }
-  }
-  $mover connect $nearest
-}
-estimate_parasitics -placement
-
-foreach name [dict keys $::pins] {
-  set mover [dict get $::pins $name mover]
-  set lag [expr {[pin_arrival $name] - [pin_arrival "[[$mover getInst] getName]/[[$mover getMTerm] getName]"]}]
-  dict set ::pins $name lag $lag
-  dict set ::pins $name target [expr {$::mean + [dict get $::pins $name planned]}]
-}
 
 # Registers on port paths must lie near the mean, since the port budgets
 # count from it. Those that a port reaches at D or SI, or that drive a
@@ -278,13 +238,65 @@ foreach inst [port_registers] {
   if {abs($arrival - $::mean) <= 30.0} {
     continue
   }
+  # The register gets a drive buffer of its own, like a macro pin, so
+  # that a far tap's wire ends in the buffer's input and the clock pin
+  # sees a short wire. In run 006 the register's pin hung straight on a
+  # tap 110 um away, and its routed slew reached 141 ps against 60 ps.
   set tree [tree_root [$clock_pin getNet]]
-  add_taps $tree
-  dict set ::pins $name [dict create iterm $clock_pin mover $clock_pin tree $tree \
-    planned 0 trims {} lag 0.0 target $::mean kind register]
+  set base "[string map {/ _ . _ \\ {} [ {} ] {} $ {}} $name]_trim"
+  set buffer [odb::dbInst_create $::block $::drive_cell "${base}_drive"]
+  set net [odb::dbNet_create $::block "${base}_drive_clock"]
+  $net setSigType CLOCK
+  place_at $buffer [beside_pin $clock_pin]
+  $clock_pin disconnect
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  dict set ::pins $name [dict create iterm $clock_pin mover [$buffer findITerm A] tree $tree \
+    planned 0 trims {} kind register]
   puts [format "cts_schedule: port register %s at %+.1f ps from the mean" $name [expr {$arrival - $::mean}]]
 }
 puts "cts_schedule: $port_count clk_core port registers"
+
+
+# Taps of each tree, and the delay from the mover's input to the clock pin,
+# through its gate or buffer
+set ::taps {}
+proc add_taps {tree} {
+  if {![dict exists $::taps $tree]} {
+    dict set ::taps $tree [tree_taps $tree]
+  }
+}
+foreach name [dict keys $::pins] {
+  add_taps [dict get $::pins $name tree]
+}
+
+# Each open buffer input goes on the nearest tap, a short wire on a net
+# that the tree already drives, so that its lag can be measured
+foreach name [dict keys $::pins] {
+  set mover [dict get $::pins $name mover]
+  if {[$mover getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$mover getAvgXY] - x y
+  set nearest ""
+  foreach tap [dict get $::taps [dict get $::pins $name tree]] {
+    lassign $tap net time tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$time ne "" && ($nearest eq "" || $distance < $nearest_distance)} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  $mover connect $nearest
+}
+estimate_parasitics -placement
+
+foreach name [dict keys $::pins] {
+  set mover [dict get $::pins $name mover]
+  set lag [expr {[pin_arrival $name] - [pin_arrival "[[$mover getInst] getName]/[[$mover getMTerm] getName]"]}]
+  dict set ::pins $name lag $lag
+  dict set ::pins $name target [expr {$::mean + [dict get $::pins $name planned]}]
+}
 
 # ------------------------------------------------------------------------------
 # Tap choice
@@ -303,7 +315,7 @@ proc pick_tap {name latest} {
   set earliest_time ""
   foreach tap [dict get $::taps [dict get $::pins $name tree]] {
     lassign $tap net time tap_x tap_y
-    if {$time eq ""} {
+    if {$time eq "" || ([dict exists $::pins $name tried] && $net in [dict get $::pins $name tried])} {
       continue
     }
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
@@ -312,6 +324,9 @@ proc pick_tap {name latest} {
       set wire [dict get $::pins $name wire]
     }
     set predicted [expr {$time + $wire * $distance + [dict get $::pins $name lag]}]
+    if {[dict exists $::pins $name bias]} {
+      set predicted [expr {$predicted + [dict get $::pins $name bias]}]
+    }
     if {$earliest eq "" || $predicted < $earliest_time} {
       set earliest $tap
       set earliest_time $predicted
@@ -322,8 +337,10 @@ proc pick_tap {name latest} {
     }
   }
   if {$best eq ""} {
+    set ::picked_prediction $earliest_time
     return $earliest
   }
+  set ::picked_prediction $best_time
   return $best
 }
 
@@ -339,6 +356,7 @@ foreach name [dict keys $::pins] {
   set tap [pick_tap $name [expr {[dict get $::pins $name target] + 2.0}]]
   attach [dict get $::pins $name mover] [lindex $tap 0]
   dict set ::pins $name tap $tap
+  dict set ::pins $name tried [list [lindex $tap 0]]
 }
 measure_all
 
@@ -357,14 +375,19 @@ if {[llength $fitted]} {
 }
 puts [format "cts_schedule: wire term %.3f ps/um from %d movers" $::wire_ps_per_um [llength $fitted]]
 
-# Rounds 2 to 4: a mover that came out late, or early by more than a trim,
-# tries another tap, with a wire term of its own from its last tap
+# Rounds 2 to 8: a mover that came out late, or early by more than a trim,
+# tries another tap, with a wire term of its own from its last tap. A tap
+# once tried is not tried again, so that a pin whose move was undone looks
+# further instead of going back and forth between two taps. The error of
+# each move's prediction is kept as a bias of the pin, so that its next
+# choice allows for what the wire term missed: a far tap's wire delay
+# grows faster than its length, and its load slows the tap.
 proc tap_distance {name} {
   lassign [dict get $::pins $name tap] net time tap_x tap_y
   lassign [[dict get $::pins $name mover] getAvgXY] - x y
   return [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
 }
-for {set round 2} {$round <= 4} {incr round} {
+for {set round 2} {$round <= 8} {incr round} {
   set moved 0
   foreach name [dict keys $::pins] {
     set built  [dict get $::pins $name built]
@@ -383,6 +406,8 @@ for {set round 2} {$round <= 4} {incr round} {
       attach [dict get $::pins $name mover] [lindex $tap 0]
       dict set ::pins $name previous [list [dict get $::pins $name tap] $built]
       dict set ::pins $name tap $tap
+      dict set ::pins $name tried [concat [dict get $::pins $name tried] [list [lindex $tap 0]]]
+      dict set ::pins $name predicted $::picked_prediction
       incr moved
     }
   }
@@ -400,6 +425,16 @@ for {set round 2} {$round <= 4} {incr round} {
     lassign [dict get $::pins $name previous] tap built
     dict unset ::pins $name previous
     set target [dict get $::pins $name target]
+    set new_built [dict get $::pins $name built]
+    set bias 0.0
+    if {[dict exists $::pins $name bias]} {
+      set bias [dict get $::pins $name bias]
+    }
+    set error [expr {$new_built - [dict get $::pins $name predicted]}]
+    dict set ::pins $name bias [expr {max(-30.0, min(60.0, $bias + $error))}]
+    puts [format "cts_schedule: round %d %s on %s, predicted %.1f, built %.1f, target %.1f" \
+      $round $name [[lindex [dict get $::pins $name tap] 0] getName] \
+      [dict get $::pins $name predicted] $new_built $target]
     if {abs($built - $target) < abs([dict get $::pins $name built] - $target)} {
       attach [dict get $::pins $name mover] [lindex $tap 0]
       dict set ::pins $name tap $tap
@@ -434,7 +469,7 @@ proc set_trims {name count} {
   }
   set trims {}
   set drive [lindex [dict get $::pins $name tap] 0]
-  set base "[string map {/ _ . _ \\ {} [ {} ] {}} $name]_trim"
+  set base "[string map {/ _ . _ \\ {} [ {} ] {} $ {}} $name]_trim"
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $::block $::delay_cell "${base}_$i"]
     set net [odb::dbNet_create $::block "${base}_${i}_clock"]
