@@ -92,8 +92,14 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/grt_pre.tcl
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl
-	$(ORFS) do-final
+# The hold ECO (flow/eco.tcl) runs on the stock fill step's copy of the
+# routed database, before the final report
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl flow/eco.tcl flow/grt_pre.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check  TXNC_ECO_PHASE=check
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_repair TXNC_ECO_PHASE=repair
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route  TXNC_ECO_PHASE=route
+	$(ORFS) do-6_report elapsed
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds

@@ -206,10 +206,25 @@ Every other pin gets an SLVT BUFx6f beside it, which moves in its place, so
 that no tree net that clocks registers carries the 25 fF of a macro clock
 pin. Each gate or buffer is then put on the tree net whose measured arrival,
 plus a wire term fitted for that pin, brings the pin nearest its planned
-arrival without passing it, in up to four rounds, and SLVT BUFx2 trims of
-about 17 ps each take up a remaining shortfall. Registers on port paths that
-lie more than 30 ps from the mean are moved in the same way. Arrivals are
-taken at the slow corner, midway between early and late, as the mean is.
+arrival without passing it. The search runs up to eight rounds; a move that
+lands further from plan is undone, a pin never tries a tap twice, and the
+error of each prediction is carried into the pin's next choice, since a far
+tap's wire delay grows faster than its length. SLVT BUFx2 trims of about
+17 ps each then take up a remaining shortfall. Registers on port paths that
+lie more than 30 ps from the mean are moved in the same way, each behind an
+SLVT BUFx6f of its own, so that no far tap drives a register's clock pin
+straight. Arrivals are taken at the slow corner, midway between early and
+late, as the mean is.
+
+Before the pins are hung back, flow/cts_leaves.tcl puts the leaves of the
+tree beside their registers. The tree builder leaves the buffers of a small
+gated tree at its branch points, and in run 006 one of them lay 54 um from
+the 26 registers that it drove, whose routed clock-pin slew reached 111 ps
+at TT against the limit of 60 ps. Each tree buffer whose loads are mostly
+registers and lie more than 30 um from it goes to the centre of its loads,
+and a leaf whose loads still spread further is split in two along its longer
+side, with a second buffer of the same cell, until each half lies within
+30 um or holds fewer than eight loads.
 The planned offsets are kept in runs/skew_schedule.csv and listed in the
 following table. Every other macro clock pin is balanced with the registers
 (offset 0).
@@ -234,4 +249,16 @@ Routed offset against plan                  within 15 ps
 
 Once the tree is built the constraints are read again, so that port budgets
 count from the mean register arrival of the built tree, and timing is then
-repaired at both corners and the placement legalized.
+repaired at both corners and the placement legalized. The flow alone also
+reads constraints/hold_margin.sdc, which repairs the hold of every input
+port against a minimum input delay 25 ps below the sign-off budget: a path
+from a port gets no reconvergence credit for the tree that it shares with
+the reference register, and in run 006 the routed hold slack of scan_in[6]
+came out 22 ps below the estimate at global route.
+
+After detailed routing, flow/eco.tcl extracts the routed design and, if any
+hold slack at either corner lies below 5 ps, takes out the fillers, inserts
+hold buffers, legalizes, and routes again only the nets of added or moved
+cells. With no miss it leaves the database unchanged. It runs in three
+sessions (check, repair, route), because a single session ran out of the
+machine's 47 GB in a trial on the run 006 database.
