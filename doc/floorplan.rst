@@ -256,9 +256,13 @@ from a port gets no reconvergence credit for the tree that it shares with
 the reference register, and in run 006 the routed hold slack of scan_in[6]
 came out 22 ps below the estimate at global route.
 
-After detailed routing, flow/eco.tcl extracts the routed design and, if any
-hold slack at either corner lies below 5 ps, takes out the fillers, inserts
-hold buffers, legalizes, and routes again only the nets of added or moved
-cells. With no miss it leaves the database unchanged. It runs in three
-sessions (check, repair, route), because a single session ran out of the
-machine's 47 GB in a trial on the run 006 database.
+After detailed routing, flow/eco.tcl extracts the routed design and times
+hold at both corners against the flow's constraints. With TXNC_ECO_REPAIR=1
+and a slack below 5 ps, it takes out the fillers, inserts hold buffers,
+legalizes, and routes again only the nets of added or moved cells. It runs
+in three sessions (check, repair, route), because a single session ran out
+of the machine's 47 GB in a trial on the run 006 database. Repair is off by
+default: in run 007 the check found -2.4 ps on one scan input against the
+flow's 25 ps input margin, and the repair took 3 buffers, but the detailed
+router then worked the whole die in every pass (16 minutes for the first,
+at 43 GB), so that run was stopped and the database before the change kept.

@@ -7,10 +7,19 @@
 # session that extracts, repairs and routes ran out of the machine's 47 GB
 # in a trial on the run 006 database:
 #
-#   check   extracts the routed design and times hold at both corners. If
-#           any slack lies below TXNC_ECO_HOLD_MARGIN (ps, default 5), it
-#           writes the extracted parasitics and the file 6_0_eco.todo;
+#   check   extracts the routed design and times hold at both corners
+#           against the flow's constraints, with the input hold margin of
+#           constraints/hold_margin.sdc. If any slack lies below
+#           TXNC_ECO_HOLD_MARGIN (ps, default 5) and TXNC_ECO_REPAIR is 1,
+#           it writes the extracted parasitics and the file 6_0_eco.todo;
 #           otherwise it removes that file and the database stays as it is.
+#
+# TXNC_ECO_REPAIR is 0 by default, so that the stage only reports. In run
+# 007 the check found -2.4 ps on one scan input against the flow's margin
+# (3 buffers, 17 nets to route again), but the detailed router then worked
+# the whole die in each pass: 16 minutes for the first, with 227 markers
+# after it, and the second still running after 15 minutes, at 43 GB. That
+# run was stopped and the database before the change kept.
 #   repair  with that file present: takes out the fillers, inserts hold
 #           buffers against the extracted parasitics, legalizes, puts the
 #           fillers back, takes the wires off every net of an added or
@@ -63,7 +72,10 @@ switch $phase {
     puts [format "eco: worst hold slack %.1f ps on the extracted routed design, margin %.1f ps" \
       $slack $margin_ps]
     report_checks -path_delay min -group_path_count 10 -format end
-    if {$slack < $margin_ps} {
+    set repair [expr {[info exists ::env(TXNC_ECO_REPAIR)] && $::env(TXNC_ECO_REPAIR) eq "1"}]
+    if {$slack < $margin_ps && !$repair} {
+      puts "eco: hold slack below the margin; repair is off (TXNC_ECO_REPAIR=0), database unchanged"
+    } elseif {$slack < $margin_ps} {
       set file [open $todo w]
       puts $file [format "%.1f" $slack]
       close $file
