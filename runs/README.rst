@@ -23,6 +23,8 @@ Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow
                  route                at GRT)   GRT)
 006    d74b23c   detailed route, GDS, +1.9      0            -6.8       0         1, 0    -          18,417 cells
        (RTL)     full sign-off        (extr.)   (extr.)      (SS)
+007    ee13972   detailed route, GDS, +16.5     0            +2.1       0         1, 0    132,188    18,453 cells
+       (flow)    full sign-off        (extr.)   (extr.)      (FF)
 =====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -35,7 +37,10 @@ Run 006 has the RTL of commit d74b23c and the flow of commit 9481f67. Its
 instance count is left out because the count of the final netlist was not
 read (006_routed_pass.rst, section 3).
 
+Run 007 has the RTL of commit d74b23c, the placement of run 006 and the
+flow of commit ee13972 from the clock tree on.
+
 The skew schedule (skew_schedule.csv) lists the planned clock offsets. Its
-routed column holds the offsets of run 004, measured by
+routed column holds the offsets of run 007, measured by
 scripts/check_routed.tcl on the extracted database, the worse of two
 instances where a master has two.
