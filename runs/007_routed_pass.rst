@@ -82,7 +82,9 @@ bench, coverage, mutants), and gatesim, equiv, structure, crossings, power,
 ir, parasitics, slack and clocks passed every item but one, the rule that
 fails a pending row under which nothing fails: their rows, written for run
 006, were still in signoff/pending. Those rows are removed after this run;
-the full run was not repeated with the new list. The figures are given in
+the full run was not repeated with the new list. ``signoff run --only
+gatesim,equiv,structure,crossings,rtl`` with the new list passed gatesim
+(24 of 24), equiv, structure and crossings, and left rtl open. The figures are given in
 the following table.
 
 ===========  =============================================================

@@ -38,7 +38,7 @@ trial RTL (commit 3a9e2a5).
 | Clock, routed | no setup or hold violation, both modes, SS to FF | setup +16.5 ps at SS; hold +2.1 ps at FF, +26.4 ps at SS | ee13972, run 007 |
 | Throughput | at least 265.6 MS/s (`bench_msps`) | 265.62 MS/s | e3643ba, `signoff run --only bench` |
 | Testbench | every run passes, under 40 s | 12 runs, 18 of 18 items, 16.6 s of simulation | e3643ba, `signoff run --only bench` |
-| Gate-level runs | the bench on the synthesized and final netlists | 24 of 25 items; the 25th is the stale pending row, nothing failed | ee13972, run 007 |
+| Gate-level runs | the bench on the synthesized and final netlists | 24 of 24 (`signoff run --only gatesim,equiv,structure,crossings,rtl` with the new pending list) | ee13972, run 007 |
 | Coverage | 90% of lines and branches | 99.9% and 99.9% | e3643ba, `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | e3643ba, `signoff run --only mutants` |
 | Size | about 50,000 placed instances (plan); at most 1.5 times 100,000 synthesized cells (limit) | 130,573 synthesized cells, 132,654 placed instances | d74b23c, run 003 |
@@ -89,8 +89,8 @@ Open (signoff/pending lists each with its figure):
 - The recorded sign-off run of run 007 ended in `SIGNOFF FAIL`. Besides the
   two open rows below, nine checks failed only on pending rows written for
   run 006 under which nothing failed; those rows are removed. A rerun of
-  structure, equiv and crossings with the new list passed; the whole run
-  was not repeated.
+  gatesim, structure, equiv and crossings with the new list passed (rtl
+  stays open); the whole run was not repeated.
 - rtl: 864 of 17,266 registers' next states differ from the RTL, all in
   u_rls.u_vectors.g_i[1], and the delay-line registers u_datapath.stage_d_*
   find no partner, while equiv and gatesim pass on the same netlist. Not yet
