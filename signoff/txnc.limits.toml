@@ -89,3 +89,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_msps"
 min    = 265.6
+
+# Outline at RTL freeze: 52% starting utilization of the frozen netlist's
+# cells and macros, 1.4:1 with the long side east-west, within 2%
+[[goal]]
+figure = "die_area_um2"
+min    = 43700
+max    = 45500
