@@ -174,10 +174,12 @@ starting with the model (CTRL.REFIT_MODE selects model only or filter only).
 For each refit a block of 256 consecutive entries is captured into the free
 bank set: the basis terms b1, b3 and b5, the model output y and the receive
 sample d of each entry. Each block starts at an entry whose number n is a
-multiple of 256, the first such entry after the engine asks for the block. A
-block for a filter refit is captured only after the last model swap, so that
-its y comes from the model in use. A block for a model refit may be captured
-while a filter refit runs.
+multiple of 256, the first such entry after the engine asks for the block.
+The engine asks for a block when a refit starts, and a refit starts only
+after the previous one has ended, so one block is captured at a time. A block
+for a filter refit is therefore always captured after the last model swap,
+and its y comes from the model in use. The kind of a refit is fixed when it
+starts.
 
 A refit starts from the coefficients in use and from the inverse-correlation
 matrix that the previous refit of the same kind left. When the refit ends,
@@ -263,6 +265,41 @@ The estimate hold after a clk_smp reset exists because the samples lost
 during the reset leave the NCO phase and the delay line out of step with the
 radio, so the old coefficients would no longer cancel.
 
+5.3 Accesses at a release
+-------------------------
+
+Edges are counted from the release of the reset port, and edge 1 is the first
+rising edge of the named clock after it. An APB access is placed by the edge
+that samples its setup phase. The outcome of an access or entry that meets
+the end of a reset is given in the following table.
+
+============  ==================================  =====================================
+Reset         Access or entry                     Outcome
+============  ==================================  =====================================
+rst_core_n    core register, setup during the     pslverr, nothing changes
+              reset or on clk_apb edge 1
+rst_core_n    core register, setup on clk_apb     pslverr with nothing changed, or
+              edge 2                              performed, and which one is free
+rst_core_n    core register, setup on clk_apb     performed
+              edge 3 or later
+rst_apb_n     any register, setup on clk_apb      performed, with pready low until the
+              edge 1                              domain reset falls on edge 2
+rst_smp_n     first entry taken                   the one sampled on clk_smp edge 4
+                                                  or 5
+rst_fh_n      words on fhi_data                   the words of clk_fh edges 1 and 2
+                                                  are dropped and fho_data stays zero,
+                                                  then section 7 holds from the word
+                                                  of edge 3 or 4
+============  ==================================  =====================================
+
+A read of RESET_STATE placed on the same clk_apb edges after rst_core_n
+returns bit 0 as 1 on edge 1, either value on edge 2 and 0 from edge 3.
+
+A core-register access that is still in flight when rst_apb_n is asserted is
+performed whole or not at all. The next core-register access after the
+release waits until the core has dropped the acknowledge of that access, so
+it can take a few more clk_apb cycles than usual.
+
 6 APB
 =====
 
@@ -337,28 +374,6 @@ toggle that is acknowledged before the next is sent, so events that arrive
 meanwhile are merged into the next transfer. An event raised in the same
 cycle as a write of 1 to its bit leaves the bit set.
 
-6.3 Requests that meet
-----------------------
-
-The outcome where two requests meet on one register or resource is given in
-the following table.
-
-==============================================  ================================
-Case                                            Outcome
-==============================================  ================================
-APB write to a coefficient while REFIT_EN is    pslverr, nothing changes
-set or a refit is busy
-APB write to a coefficient otherwise            applied at the next slot
-                                                boundary, on its own
-Coefficient readback against a swap             each word is read whole, either
-                                                before or after the swap; the
-                                                order between words is free
-Capture against engine reads                    never on one bank set; the
-                                                engine reads only a full set
-Access to a core register during core reset     pslverr, nothing changes
-Clearing a cause in the cycle it is raised      the cause stays set
-==============================================  ================================
-
 7 Fronthaul
 ===========
 
@@ -372,3 +387,145 @@ bus has no other function.
 There are 12 chains, each within one clock domain: 8 on clk_core, 2 on
 clk_fh and 1 each on clk_smp and clk_apb. In shift mode (scan_en high) every
 clock runs at 100 MHz. Synchronizer flops are not in any chain.
+
+9 Requests that meet
+====================
+
+Where two requests can meet on one register, memory or handshake, the outcome
+is given in this section. Where the order is free, either outcome can be
+seen, and a test must accept both.
+
+9.1 Coefficients
+----------------
+
+The outcomes for the coefficient registers are given in the following table.
+
+==============================================  =======================================
+Case                                            Outcome
+==============================================  =======================================
+APB write to a coefficient while REFIT_EN is    pslverr, nothing changes
+set or a refit is busy
+APB write to a coefficient otherwise            applied alone at the next slot
+                                                boundary of its kind, and the transfer
+                                                completes once it is applied
+Engine swap against an APB coefficient write    never met, because a write is refused
+                                                while a refit can run, and APB
+                                                transfers are serial
+Coefficient read against a swap                 each word is read whole, from before
+                                                or after the swap, and a word read new
+                                                never reads old again. The order
+                                                between words is free
+Coefficient read during a refit                 the coefficients in use, never a word
+                                                that the refit is writing
+==============================================  =======================================
+
+A swap cause is raised after its coefficients are in use. Once MODEL_SWAP or
+FILTER_SWAP can be read in IRQ_STATUS, every coefficient word reads the new
+value, and REFIT_COUNT and UPDATE_COUNT already hold the values of that
+refit.
+
+9.2 Control registers
+---------------------
+
+A write of a core register takes effect in the core at one clk_core cycle
+between its setup phase and its completion. The outcomes for writes that meet
+the work that uses the register are given in the following table.
+
+==============================================  =======================================
+Case                                            Outcome
+==============================================  =======================================
+DELAY, NCO_FREQ or CTRL.CANCEL_EN written       every entry taken at the input ports
+while the stream runs, with every clock at its  after the completion uses the new
+period                                          value, and every entry taken more than
+                                                24 entries before the setup phase uses
+                                                the old one. In between the order is
+                                                free
+CTRL.REFIT_EN cleared while a refit is busy     the refit finishes, swap included, and
+                                                no other starts
+CTRL.REFIT_EN cleared and set again while a     the refits go on as if REFIT_EN had
+refit is busy                                   stayed set, so in mode 0 or 3 the next
+                                                refit is of the other kind
+CTRL.REFIT_EN set while no refit is busy        a refit starts at once, and in mode 0
+                                                or 3 it is a model refit
+CTRL.REFIT_MODE written while a refit is busy   the refit keeps its kind, and the new
+                                                mode chooses the next one
+LAMBDA_SHIFT or ENERGY_MIN written while a      taken once for each refit, when its
+refit is busy                                   block is full. A write that meets that
+                                                cycle is used by this refit or by the
+                                                next, and which of the two is free
+DELTA written while a refit is busy             used by the next reload. A write that
+                                                meets a reload can leave diagonal
+                                                entries with the old and the new
+                                                value, so DELTA should be written only
+                                                while REFIT_EN is clear and no refit is
+                                                busy
+OUT_LEVEL written while the output runs         no effect until the next wait for the
+                                                start level, which uses the old or the
+                                                new level whole, never a mix
+==============================================  =======================================
+
+9.3 Interrupt causes
+--------------------
+
+The outcomes for the interrupt registers are given in the following table.
+
+==============================================  =======================================
+Case                                            Outcome
+==============================================  =======================================
+Clearing a cause in the clk_apb cycle in which  the cause stays set
+its event arrives
+Two events of one cause before the first is     one cause bit, with no count of events
+cleared
+Events of the core and the clk_smp domain on    both causes are set
+one clk_apb edge
+IRQ_ENABLE or IRQ_STATUS written                irq follows on the next clk_apb edge
+==============================================  =======================================
+
+9.4 Sample FIFOs
+----------------
+
+While clk_core is slow or stopped, the writer of the input FIFO can see it
+full while the reader still sees it empty, because each side sees the other's
+pointer through a synchronizer. The writer then drops the entry and raises
+IN_OVERFLOW, and the reader takes nothing until the write pointer reaches it.
+It then takes the stored entries in order. No entry is taken twice, and a
+dropped entry is given no number, produces no output and leaves the delay
+line and the NCO unchanged. The output FIFO behaves in the same way, with
+OUT_OVERFLOW on the clk_core side and OUT_UNDERFLOW on the clk_smp side, and
+the two causes can be raised in consecutive cycles.
+
+9.5 Capture and refits
+----------------------
+
+The outcomes for the capture banks and the refit sequence are given in the
+following table.
+
+==============================================  =======================================
+Case                                            Outcome
+==============================================  =======================================
+Capture against engine reads                    never on one bank set, because the
+                                                engine reads only a full set and
+                                                capture never writes one
+Refit start while a block fills                 never met, because a refit asks for
+                                                its block only when it starts, after
+                                                the previous refit has ended. A block
+                                                once started is finished, even when
+                                                REFIT_EN is cleared
+Stream restart while a block fills              the block is discarded and the refit
+                                                abandoned without a swap or reload
+                                                cause. With REFIT_EN set, the next
+                                                refit is a model refit on a new block
+Stream restart while a block is processed       the refit is abandoned, no
+                                                coefficient is written, and the matrix
+                                                of its kind is marked for reload
+Stream restart at the end of a refit            the refit is abandoned and its swap
+                                                dropped, or the swap is made first
+                                                and raises its cause, and which one
+                                                is free
+==============================================  =======================================
+
+Whichever way a restart meets a refit, the coefficients never change without
+a swap cause, REFIT_COUNT counts exactly the swap causes, and the estimate is
+held from the restart until a model swap that follows it. A swap requested by
+the engine before the restart is therefore dropped, however close the two
+come.

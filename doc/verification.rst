@@ -93,21 +93,12 @@ All four resets released together   no cause and no estimate hold (STATUS bit 2 
 at power-on
 clk_smp leaving reset after the     no cause and no hold, because no stream was up since
 core (staggered start)              the core reset (Interface Specification, section 5.2)
-Access in the first clk_apb cycle   either pslverr with nothing changed, or the access
-after rst_core_n                    performed; it must complete
 Read of a core register in flight   the value before or after the reset, or pslverr with
 across rst_core_n                   zero; never zero without pslverr
-Fronthaul word in the first clk_fh  dropped or passed; fho_data is either zero or the
-cycles after rst_fh_n               input of two cycles before, and exact from the fifth
 Unused register bits                read as zero
 OUT_LEVEL 0, 1, 4 and 7             each gives a clean stream without FIFO causes
 Cause pending or in flight when     never reaches IRQ_STATUS, also when the clock of that
 its own domain is reset             domain pauses in its first cycle out of reset
-First entry after rst_smp_n         not before the fourth rising clk_smp edge after the
-                                    release, because the domain reset falls on the second
-                                    and its copy through clk_core and back takes at least
-                                    one period of each clock (Clocking and Resets,
-                                    sections 2 and 4)
 ==================================  ==========================================================
 
 3 Runs
@@ -137,42 +128,59 @@ Run (plusargs)              Checks                                              
 +test=streams               gaps on txref_valid alone, on rx_valid alone and on both,      DR-6
                             staggered starts in both orders, OUT_LEVEL 0, 1 and 7, with
                             every output compared
-+test=resets                power-on from a random state at the minimum lengths with an    Resets, DR-5,
-+verilator+rand+reset+2     ID read in the first clk_apb cycle. Each reset alone in        DR-7, R2-1
-                            mid-traffic at its minimum length, then core and clk_smp
++test=resets                power-on from a random state at the minimum lengths with an    Resets, DR-5, DR-7,
++verilator+rand+reset+2     ID read in the first clk_apb cycle. Each reset alone in        R2-1, Requests that
+                            mid-traffic at its minimum length, then core and clk_smp       meet
                             together and all four together. rxc held low, pslverr and
                             RESET_STATE during a core reset, causes kept through a core
                             reset, no cause raised by any reset, IRQ_ENABLE and
                             IRQ_STATUS cleared by rst_apb_n, STREAM_RESTART, the hold of
                             256 entries and kept coefficients after a clk_smp reset, the
-                            first access or entry after each release. IN_OVERFLOW and
-                            OUT_UNDERFLOW pending at rst_smp_n, and FILTER_SWAP pending
-                            and in flight (clk_apb stopped) at rst_core_n, are lost,
-                            with a pause of 200 ns of that domain's clock from its
-                            first cycle out of reset
-+test=reset_sweep           rst_apb_n at every clk_core cycle of a write to NCO_FREQ       DR-5, R2-3
-+verilator+rand+reset+2     (the word is old or new, whole), rst_core_n at every cycle of
-                            a core register write and read, rst_core_n and rst_smp_n at
+                            first access or entry after each release. A write of DELAY
+                            set up on clk_apb edge 1, 2 and 3 after rst_core_n, four
+                            times each from a random release, gives pslverr on edge 1 and
+                            is performed on edge 3. The first entry after rst_smp_n is
+                            sampled on clk_smp edge 4 or 5. IN_OVERFLOW and OUT_UNDERFLOW
+                            pending at rst_smp_n, and FILTER_SWAP pending and in flight
+                            (clk_apb stopped) at rst_core_n, are lost, with a pause of
+                            200 ns of that domain's clock from its first cycle out of
+                            reset
++test=reset_sweep           rst_apb_n at every clk_core cycle of a write to NCO_FREQ (the  DR-5, R2-3, Requests
++verilator+rand+reset+2     word is old or new, whole), rst_core_n at every cycle of a     that meet
+                            core register write and read, rst_core_n and rst_smp_n at
                             twelve clk_core offsets from a clk_smp edge. The stream is
-                            checked from each release
-+test=irq                   a drop exactly when an overflow cause is set and an output     R2-2
-                            gap exactly when OUT_UNDERFLOW is set, over OUT_LEVEL 1 to 7
+                            checked from each release. A stream restart searched over 64
+                            clk_core cycles around the swap of a model refit without
+                            updates, with clk_smp at four clk_core periods and restarted
+                            in a chosen phase. After every restart the estimate stays
+                            held and REFIT_COUNT equals the swap causes, also for the
+                            restarts two to four cycles ahead of the first that finds the
+                            swap
++test=irq                   a drop exactly when an overflow cause is set and an output     R2-2, Requests that
+                            gap exactly when OUT_UNDERFLOW is set, over OUT_LEVEL 1 to 7   meet
                             and clk_core stops of 2 to 15 clk_smp cycles, so that
                             underflow and overflow meet in consecutive cycles.
                             IN_OVERFLOW set again after a clear while events continue.
                             A clear swept over 15 clk_apb cycles around one
                             OUT_UNDERFLOW never loses it. IRQ_ENABLE masking and the
                             irq level
-+test=silent                three refits with a silent transmitter at LAMBDA_SHIFT 4:      DR-8,
-                            swaps without reload, UPDATE_COUNT 0 and unchanged             Registers
-                            coefficients. Then live traffic: a model refit with a
-                            full update count lowers the residual by a factor of 30
-+test=refit_exact           the case of tests/cases/rls_refit_exact.hex: after each of     DR-3, RLS engine
-+case=...refit_exact.hex    four refits, the cause, UPDATE_COUNT and every coefficient
-                            word equal the file
++test=silent                four refits with a silent transmitter at LAMBDA_SHIFT 4:       DR-8, Registers,
+                            swaps without reload, UPDATE_COUNT 0 and unchanged             Requests that meet
+                            coefficients. REFIT_EN cleared and set again and REFIT_MODE
+                            changed while the first refit is busy, which keeps its kind,
+                            and the refits go on alternating. REFIT_EN cleared in the
+                            third refit and set again once idle, which starts a model
+                            refit. Then live traffic: a model refit with a full update
+                            count lowers the residual by a factor of 30
++test=refit_exact           the case of tests/cases/rls_refit_exact.hex: after each of     DR-3, RLS engine,
++case=...refit_exact.hex    four refits, the cause, UPDATE_COUNT, REFIT_COUNT and every    Requests that meet
+                            coefficient word equal the file. While each refit runs, the
+                            coefficient words are read in turn, and each read returns the
+                            word before or after the refit, whole, and never the old word
+                            after the new
 +test=refit_exact           the guard case of tests/cases/rls_refit_guard.hex: two model   DR-8, RLS engine
-+case=...refit_guard.hex    refits that trip the guard, with MODEL_RELOAD, UPDATE_COUNT
-                            and kept coefficients
++case=...refit_guard.hex    refits that trip the guard, with MODEL_RELOAD, UPDATE_COUNT,
+                            REFIT_COUNT and kept coefficients, read throughout each refit
 +test=apb                   reset value, write and read back of every register, byte       Registers,
                             addresses, pslverr on unmapped addresses, read-only registers  DR-8, RLS engine
                             and coefficient writes with REFIT_EN set or a refit busy, a
@@ -225,11 +233,41 @@ release of the resets, and every run passes on the RTL from an all-ones
 start and from random starts. The gate-level check has not yet run the
 present runs on a netlist.
 
+The checks for the Requests that meet section of the Interface
+Specification were added to the resets, reset_sweep, silent and refit_exact
+runs, since the bench already has the twelve runs that the sign-off command
+allows. ``signoff run signoff/txnc.toml --only bench`` on the RTL of commit
+c2db8a5 with these runs passed 17 of 18 items in 61 s, build included, with
+``rtl_simulation_s`` = 20.7 and ``bench_msps`` = 265.62. The failing item is
+the reset_sweep run, which stops at its first failed check:
+
+.. code-block:: text
+
+   BENCH FAIL: reset_sweep at 131705000 ps: restart at offset 31: estimate
+   not held (STATUS 00000009) without a later MODEL_SWAP (causes 00000080)
+
+This is a fault of the RTL, and the check stays in as a listed miss. When
+the stream restarts after the engine has asked for its coefficients to be
+applied but before the swap, the refit sequence abandons the refit, but the
+coefficient unit keeps the apply request and swaps at the next model
+boundary. The datapath ends the estimate hold on that swap. The coefficients
+of the abandoned block are therefore applied without MODEL_SWAP and without
+a count in REFIT_COUNT, and cancellation resumes with coefficients that the
+restart should have kept out, against the RLS Engine section 4.4 and the
+Interface Specification section 9.5. In a run of the same bench with the
+error limit raised, restarts at offsets 29, 30 and 31 failed, and from
+offset 33 the swap came before the restart. The window is at least three
+clk_core cycles at the end of each refit. On an RTL that drops the apply,
+the run would take about 2 s more, because its restart search would then
+run to the end.
+
 4.2 Coverage
 ------------
 
 ``signoff run signoff/txnc.toml --only coverage`` measured all twelve runs
-together on the re-pipelined engine. Its figures are given in the following
+together on the re-pipelined engine, before the checks of the Requests that
+meet were added. With them, the coverage check stops with an error on the
+failing reset_sweep run and gives no figures. Its figures are given in the following
 table, beside those of commit d6b531a on the earlier RTL.
 
 ==========  ===================  ===================  =====
@@ -269,8 +307,11 @@ the earlier RTL.
 -----------
 
 ``signoff run signoff/txnc.toml --only mutants`` gave the result in the
-following table. The column Before gives the testbench of commit 3a9e2a5
-on the same RTL.
+following table, on the runs as they stood before the checks of the
+Requests that meet were added. The column Before gives the testbench of
+commit 3a9e2a5 on the same RTL. The mutant check needs every run to pass
+with no mutant on, so it fails while the reset_sweep run fails on the RTL,
+and it has not been run with the added checks.
 
 ====================  ======  ========  =========  ======================================
 Draw                  Caught  Bar       Before     Survivors
@@ -394,6 +435,18 @@ The following are not checked by these runs:
 * the refit counts above the few refits that each run makes, and their wrap
   at 2^16;
 * clock frequencies other than the specified ones, apart from the capacity
-  run;
-* the release edge of each domain reset, apart from the earliest entry
-  after rst_smp_n.
+  run and the restart search of the reset_sweep run;
+* the entry at which a write of DELAY, NCO_FREQ or CANCEL_EN takes effect
+  while the stream runs, and the bound of 24 entries on it, because the
+  bench makes these writes only while the reference is zero;
+* a write of LAMBDA_SHIFT, ENERGY_MIN or DELTA while a refit is busy, and a
+  write of OUT_LEVEL while the output runs;
+* RESET_STATE read on the clk_apb edges after the release of rst_core_n, and
+  an APB access that the master holds through rst_apb_n, since the bench's
+  master abandons an access at rst_apb_n;
+* a stream restart in the cycle after a swap, where only the coefficients
+  would show a swap without its cause, because the refits of the restart
+  search leave the coefficients unchanged;
+* the first entry after a release of rst_core_n, apart from the rule that it
+  is sampled after the release.
+* events of the core and the clk_smp domain that reach clk_apb on one edge.

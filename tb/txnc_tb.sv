@@ -912,8 +912,8 @@ module txnc_tb;
     wait_aligned("after rst_smp_n");
     $display("note: the first entry after rst_smp_n is taken on rising edge %0d after its release",
              u_stream.entry_zero - release_cycle + 1);
-    check(u_stream.entry_zero >= release_cycle + 3,
-          $sformatf("entry of rising edge %0d after rst_smp_n taken", u_stream.entry_zero - release_cycle + 1));
+    check(u_stream.entry_zero >= release_cycle + 3 && u_stream.entry_zero <= release_cycle + 4,
+          $sformatf("first entry after rst_smp_n taken on rising edge %0d", u_stream.entry_zero - release_cycle + 1));
     reg_expect(ADDR_STATUS, 32'hC, 32'hC, "STATUS estimate held after rst_smp_n");
     expect_causes(causes_before | (32'h1 << CAUSE_STREAM_RESTART), "STREAM_RESTART after rst_smp_n");
     expect_coefficients("coefficients kept through rst_smp_n");
@@ -935,6 +935,47 @@ module txnc_tb;
     wait_ns(200);
     core_enable = 1'b1;
     smp_enable  = 1'b1;
+  endtask
+
+  // A write of DELAY with its setup phase on rising clk_apb edge 1, 2 or 3
+  // after rst_core_n, released at a random point of the low half of clk_apb.
+  // Edge 1 must give pslverr, edge 3 must perform the write, and edge 2 may
+  // do either.
+  task automatic access_after_core_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    longint      release_cycle;
+    int          performed [4];
+
+    foreach (performed[e]) performed[e] = 0;
+    for (int pass = 0; pass < 12; pass++) begin
+      int apb_edge;
+      apb_edge = 1 + pass % 3;
+      value    = 32'h40 + 32'(pass);
+      @(negedge clk_apb);
+      rst_core_n = 1'b0;
+      u_stream.stop();
+      wait_ns(100);
+      @(negedge clk_apb);
+      wait_ps(longint'($urandom_range(200, 4800)));
+      rst_core_n    = 1'b1;
+      release_cycle = u_stream.cycle;
+      wait_apb(apb_edge - 1);
+      u_apb.transfer(1'b1, ADDR_DELAY, value, 1'b1, data, error, aborted);
+      check(!aborted, $sformatf("write on clk_apb edge %0d after rst_core_n did not complete", apb_edge));
+      if (apb_edge == 1) check(error, "write on clk_apb edge 1 after rst_core_n completed without pslverr");
+      if (apb_edge == 3) check(!error, "write on clk_apb edge 3 after rst_core_n completed with pslverr");
+      if (!error) performed[apb_edge]++;
+      realign(release_cycle, 0, 1'b0);
+      wait_core_ready();
+      reg_expect(ADDR_DELAY, error ? 32'h0 : value, '1, $sformatf("DELAY after a write on clk_apb edge %0d", apb_edge));
+      wait_aligned("after an access at rst_core_n");
+    end
+    $display("note: writes performed on clk_apb edges 1, 2 and 3 after rst_core_n: %0d, %0d and %0d of 4",
+             performed[1], performed[2], performed[3]);
+    expect_causes(32'h0, "no cause from core resets at an access");
   endtask
 
   task automatic run_resets();
@@ -1003,7 +1044,8 @@ module txnc_tb;
     u_stream.expect_quiet = 1'b0;
     realign(release_cycle, 0, 1'b0);
     wait_core_ready();
-    reg_expect(ADDR_DELAY, error ? 32'h0 : 32'h5A, '1, "write in the first cycle after rst_core_n");
+    check(error, "write on the first clk_apb edge after rst_core_n completed without pslverr");
+    reg_expect(ADDR_DELAY, 32'h0, '1, "write on the first clk_apb edge after rst_core_n");
     expect_core_reset_values("core register after rst_core_n");
     wait_aligned("after rst_core_n");
     wait_smp(50);
@@ -1012,6 +1054,7 @@ module txnc_tb;
     clear_causes();
     expect_causes(32'h0, "causes cleared");
     check(irq === 1'b0, "irq high after the causes were cleared");
+    access_after_core_reset();
 
     // rst_apb_n alone, with STREAM_RESTART pending again
     random_coefficients(1'b0);
@@ -1251,6 +1294,119 @@ module txnc_tb;
       end
     end
     check(u_stream.checks > 1000, "sweep compared too few outputs");
+
+    // rst_smp_n around a model swap
+    search_restart_at_swap();
+  endtask
+
+  // ===========================================================================
+  // Stream restart against a model swap
+  // ===========================================================================
+  // The swap of a model refit in which no word updates comes about 11,200
+  // clk_core cycles after the last entry of its block. The searched window of
+  // 64 cycles starts about 32 cycles ahead of it.
+  localparam longint SWAP_SEARCH_PS = 10_510_000;
+  localparam int     SWAP_SEARCH    = 64;
+
+  // One model refit from a fresh core, cut by a stream restart at offset
+  // clk_core cycles into the window. clk_smp runs at exactly four clk_core
+  // periods and starts in the same phase to clk_core after each reset, so the
+  // refit keeps the same timing in every attempt. clk_smp is stopped across
+  // the release of rst_smp_n and started again at the chosen moment, which
+  // places the restart to one clk_core cycle.
+  task automatic restart_attempt(int offset, output bit swapped);
+    logic [31:0] status;
+    logic [31:0] causes;
+    logic [31:0] counts;
+    longint      release_cycle;
+    longint      block;
+    longint      last_edge_ps;
+
+    // Core and clk_smp reset together
+    u_stream.stop();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_smp_n  = 1'b0;
+    wait_ns(60);
+    @(negedge clk_smp);
+    smp_enable = 1'b0;
+    wait_ns(60);
+    @(negedge clk_core);
+    rst_core_n    = 1'b1;
+    rst_smp_n     = 1'b1;
+    release_cycle = u_stream.cycle;
+    wait_ps(1300);
+    smp_enable = 1'b1;
+    realign(release_cycle, 0, 1'b0);
+    wait_aligned("restart attempt");
+
+    // A model refit without updates, on the block after the next multiple of 256
+    reg_write(ADDR_ENERGY_MIN, '1);
+    while ((u_stream.cycle - u_stream.entry_zero) % BLOCK_ENTRIES != 40) wait_smp(1);
+    block = (u_stream.cycle - u_stream.entry_zero) / BLOCK_ENTRIES + 1;
+    reg_write(ADDR_CTRL, CTRL_REFIT_EN | CTRL_MODE_MODEL);
+    while (u_stream.cycle < u_stream.entry_zero + BLOCK_ENTRIES * block + BLOCK_ENTRIES - 1) wait_smp(1);
+    @(posedge clk_smp);
+    last_edge_ps = longint'($realtime / 1ps);
+
+    // rst_smp_n for its minimum length, with clk_smp stopped before the release
+    wait_ns(200);
+    @(negedge clk_smp);
+    rst_smp_n = 1'b0;
+    u_stream.stop();
+    wait_ns(60);
+    @(negedge clk_smp);
+    smp_enable = 1'b0;
+    wait_ns(60);
+    rst_smp_n = 1'b1;
+    wait_until_ps(last_edge_ps + SWAP_SEARCH_PS + longint'(offset) * core_period_fs / 1000);
+    release_cycle = u_stream.cycle;
+    smp_enable    = 1'b1;
+    realign(release_cycle, HOLD_ENTRIES, 1'b0);
+
+    // No block can fill before these reads, so the hold must still stand
+    wait_stream_up();
+    reg_read(ADDR_STATUS, status);
+    read_causes(causes);
+    reg_read(ADDR_REFIT_COUNT, counts);
+    swapped = causes[CAUSE_MODEL_SWAP];
+    check(causes[CAUSE_STREAM_RESTART], $sformatf("restart at offset %0d raised causes %h", offset, causes));
+    check(status[STATUS_HELD],
+          $sformatf("restart at offset %0d: estimate not held (STATUS %h) without a later MODEL_SWAP (causes %h)",
+                    offset, status, causes));
+    check(counts == 32'(swapped),
+          $sformatf("restart at offset %0d: REFIT_COUNT %h with causes %h", offset, counts, causes));
+    clear_causes();
+  endtask
+
+  // The outcome changes once from no swap to a swap as the restart moves
+  // later. The restarts two to four cycles ahead of the first that finds a
+  // swap meet the engine's apply request, which must then be dropped.
+  task automatic search_restart_at_swap();
+    int low;
+    int high;
+    int middle;
+    bit swapped;
+
+    smp_period_fs = 4 * core_period_fs;
+    low  = 0;
+    high = SWAP_SEARCH - 1;
+    restart_attempt(low, swapped);
+    check(!swapped, "model swap before the searched window");
+    restart_attempt(high, swapped);
+    check(swapped, "no model swap in the searched window");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      restart_attempt(middle, swapped);
+      if (swapped) high = middle;
+      else low = middle;
+    end
+    $display("note: a stream restart from offset %0d of the window comes after the model swap", high);
+    for (int back = 2; back <= 4; back++) begin
+      restart_attempt(high - back, swapped);
+      check(!swapped, $sformatf("model swap with a restart at offset %0d", high - back));
+    end
+    smp_period_fs = SMP_PERIOD_FS;
   endtask
 
   // ===========================================================================
@@ -1562,9 +1718,24 @@ module txnc_tb;
     reg_write(ADDR_CTRL, CTRL_CANCEL_EN);
     write_coefficients();
     reg_write(ADDR_CTRL, CTRL_CANCEL_EN | CTRL_REFIT_EN);
-    for (int refit = 0; refit < 3; refit++) begin
+
+    // REFIT_EN cleared and set again, and REFIT_MODE changed, while the first
+    // refit is busy. It keeps its kind, and the next one alternates.
+    wait_field(ADDR_STATUS, 32'h3, 32'h1, 100, "first silent refit busy");
+    reg_write(ADDR_CTRL, CTRL_CANCEL_EN | CTRL_MODE_FILTER);
+    reg_write(ADDR_CTRL, CTRL_CANCEL_EN | CTRL_REFIT_EN);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h3, "model refit busy through a write of CTRL");
+    for (int refit = 0; refit < 4; refit++) begin
+      // REFIT_EN cleared during the third refit, and set again once idle
+      if (refit == 2) reg_write(ADDR_CTRL, CTRL_CANCEL_EN);
+      if (refit == 3) begin
+        wait_field(ADDR_STATUS, 32'h1, 32'h0, 100, "idle after REFIT_EN is cleared");
+        reg_write(ADDR_CTRL, CTRL_CANCEL_EN | CTRL_REFIT_EN);
+        reg_expect(ADDR_STATUS, 32'h1, 32'h3, "a refit started from idle is a model refit");
+      end
       wait_refit(causes, 100);
-      check((causes & 32'h7F) == (32'h1 << refit[0]), $sformatf("silent refit %0d ended with causes %h", refit, causes));
+      check((causes & 32'h7F) == (32'h1 << (refit == 1)),
+            $sformatf("silent refit %0d ended with causes %h", refit, causes));
       reg_expect(ADDR_UPDATE_COUNT, 32'h0, 32'hFFFF, "UPDATE_COUNT of a silent block");
       expect_coefficients("coefficients after a silent refit");
     end
@@ -1595,6 +1766,57 @@ module txnc_tb;
   // design specification, 8.2
   logic [31:0] case_words [0:4095];
 
+  // Wait for one refit while every coefficient word is read in turn. Each
+  // read must return the word in use before the refit or the word of the
+  // case file after it, and a word once seen new must stay new.
+  task automatic watch_refit(int record, int refit, output logic [31:0] causes);
+    logic [31:0] old_word [MAX_MODEL + FILTER_TAPS];
+    logic [31:0] new_word [MAX_MODEL + FILTER_TAPS];
+    bit          seen_new [MAX_MODEL + FILTER_TAPS];
+    logic [31:0] data;
+    logic [11:0] address;
+    longint      start_ns;
+    int          words;
+    int          word;
+    int          early;
+
+    words = model_words + FILTER_TAPS;
+    for (int w = 0; w < words; w++) begin
+      old_word[w] = (w < model_words) ? model_coef[w] : filter_coef[w - model_words];
+      new_word[w] = case_words[record + 2 + w];
+      seen_new[w] = 1'b0;
+    end
+    start_ns = now_ns();
+    causes   = '0;
+    word     = 0;
+    early    = 0;
+    while (irq !== 1'b1) begin
+      address = (word < model_words) ? ADDR_MODEL_COEF + 12'(4 * word)
+                                     : ADDR_FILTER_COEF + 12'(4 * (word - model_words));
+      reg_read(address, data);
+      if (data == new_word[word] && data != old_word[word]) begin
+        if (!seen_new[word]) early++;
+        seen_new[word] = 1'b1;
+      end else begin
+        check(data == old_word[word] && !seen_new[word],
+              $sformatf("refit %0d: coefficient %h read %h, old %h, new %h%s", refit, address, data,
+                        old_word[word], new_word[word], seen_new[word] ? ", already read new" : ""));
+      end
+      word = (word + 1) % words;
+      if (now_ns() - start_ns > 250000) begin
+        fail($sformatf("refit %0d did not end within 250 us", refit));
+        return;
+      end
+    end
+    $display("note: refit %0d: %0d words read new before the cause arrived", refit, early);
+    read_causes(causes);
+    reg_write(ADDR_IRQ_STATUS, causes & 32'hF);
+    for (int w = 0; w < words; w++) begin
+      if (w < model_words) model_coef[w] = new_word[w];
+      else filter_coef[w - model_words] = new_word[w];
+    end
+  endtask
+
   task automatic run_refit_exact();
     string       path;
     logic [31:0] causes;
@@ -1602,6 +1824,7 @@ module txnc_tb;
     int          base;
     int          refits;
     int          record;
+    logic [31:0] swaps;
     bit          filter;
     bit          trip;
 
@@ -1644,14 +1867,17 @@ module txnc_tb;
 
     refits = int'(case_words[7]);
     record = base + 8 + 2 * BLOCK_ENTRIES;
+    swaps  = '0;
     for (int refit = 0; refit < refits; refit++) begin
       filter = case_words[record][0];
       trip   = case_words[record][1];
-      wait_refit(causes, 250);
+      watch_refit(record, refit, causes);
       check((causes & 32'h7F) == (32'h1 << (trip ? 2 + int'(filter) : int'(filter))),
             $sformatf("refit %0d ended with causes %h, expected %s %s", refit, causes,
                       filter ? "filter" : "model", trip ? "guard trip" : "swap"));
       reg_expect(ADDR_UPDATE_COUNT, case_words[record + 1], 32'hFFFF, $sformatf("UPDATE_COUNT of refit %0d", refit));
+      if (!trip) swaps = swaps + (filter ? 32'h0001_0000 : 32'h0000_0001);
+      reg_expect(ADDR_REFIT_COUNT, swaps, '1, $sformatf("REFIT_COUNT when the cause of refit %0d is seen", refit));
       for (int j = 0; j < model_words; j++) begin
         reg_expect(ADDR_MODEL_COEF + 12'(4 * j), case_words[record + 2 + j], '1,
                    $sformatf("MODEL_COEF word %0d after refit %0d", j, refit));
