@@ -292,6 +292,7 @@ module txnc #(
     .scan_en             (scan_en),
     .cfg_refit_en        (cfg_refit_en),
     .sts_refit_busy      (sts_refit_busy),
+    .stream_restart      (stream_restart),
     .coef_req            (coef_req),
     .coef_write          (coef_write),
     .coef_filter         (coef_filter),

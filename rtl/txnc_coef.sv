@@ -10,6 +10,7 @@ module txnc_coef #(
   input  logic                      scan_en,
   input  logic                      cfg_refit_en,
   input  logic                      sts_refit_busy,
+  input  logic                      stream_restart,
 
   // Register access
   input  logic                      coef_req,
@@ -120,8 +121,8 @@ module txnc_coef #(
   logic        filter_swap_now;
 
   assign write_refused    = cfg_refit_en || sts_refit_busy;
-  assign model_swap_now   = model_boundary && apply_model;
-  assign filter_swap_now  = filter_boundary && apply_filter;
+  assign model_swap_now   = model_boundary && apply_model && !stream_restart;
+  assign filter_swap_now  = filter_boundary && apply_filter && !stream_restart;
   assign model_write_now  = model_boundary && write_pending && !write_filter && !apply_model;
   assign filter_write_now = filter_boundary && write_pending && write_filter && !apply_filter;
 
@@ -130,12 +131,12 @@ module txnc_coef #(
       apply_model  <= 1'b0;
       apply_filter <= 1'b0;
     end else begin
-      if (model_swap_now) begin
+      if (model_swap_now || stream_restart) begin
         apply_model <= 1'b0;
       end else if (eng_coef_apply && !eng_coef_filter) begin
         apply_model <= 1'b1;
       end
-      if (filter_swap_now) begin
+      if (filter_swap_now || stream_restart) begin
         apply_filter <= 1'b0;
       end else if (eng_coef_apply && eng_coef_filter) begin
         apply_filter <= 1'b1;

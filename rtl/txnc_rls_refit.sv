@@ -134,6 +134,16 @@ module txnc_rls_refit (
         end
         reload_model <= 1'b1;
         first_refit  <= 1'b1;
+        // A swap that landed in the cycle before the restart still counts
+        if ((state == R_WAIT_SWAP) && coef_swapped && (coef_swapped_filter == kind)) begin
+          ev_model_swap  <= !kind;
+          ev_filter_swap <= kind;
+          if (kind) begin
+            sts_filter_refits <= sts_filter_refits + 16'd1;
+          end else begin
+            sts_model_refits <= sts_model_refits + 16'd1;
+          end
+        end
         cap_flush    <= 1'b1;
         abort        <= state != R_IDLE;
         state        <= R_IDLE;
