@@ -24,6 +24,7 @@ set edge_column   20.0
 set basis_channel 20.0
 set macro_gap      4.0
 set pin_channel   12.0
+set stack_channel  4.0
 
 # Each role is one kit master under one unit, found by query
 proc find_macros {master pattern} {
@@ -76,12 +77,14 @@ place $basis_b $basis_b_x $basis_y R0
 # ------------------------------------------------------------------------------
 
 # Pins west, towards the engine and the capture logic. The east column
-# stays free for the fronthaul stage-two registers.
+# stays free for the fronthaul stage-two registers. The two banks keep a
+# channel of both row halos between them, because with the banks abutted
+# the router left a spacing marker on the seam at the lower bank's top pin.
 lassign [size_of $outrx_a] outrx_width outrx_height
 set outrx_x [expr {$core_right - $edge_column - $outrx_width}]
 set outrx_y [below [expr {$core_top - $outrx_height}]]
 place $outrx_a $outrx_x $outrx_y R0
-place $outrx_b $outrx_x [expr {$outrx_y - $outrx_height}] R0
+place $outrx_b $outrx_x [below [expr {$outrx_y - $outrx_height - $stack_channel}]] R0
 
 # ------------------------------------------------------------------------------
 # Inverse-correlation macros, north edge inside the engine

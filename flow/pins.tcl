@@ -114,7 +114,24 @@ set_io_pin_constraint -region [span bottom [expr {$core_right - 80.0}] [expr {$c
 # APB, interrupt, core and APB clocks and resets over the engine, between
 # the two inverse-correlation macros
 set_io_pin_constraint -region [span top [expr {$model_right + 2.0}] [expr {$filter_left - 2.0}]] \
-  -pin_names [ports {apb_* irq clk_core rst_core_n clk_apb rst_apb_n}]
+  -pin_names [ports {apb_* irq rst_core_n clk_apb rst_apb_n}]
+
+# The core clock enters above the centre of the registers, as far as the
+# range allows, because its wire from the pin to the tree root adds to
+# every register's insertion delay (about 100 ps over 134 um in a trial
+# with the pin at the east end of the range)
+set sum_x 0.0
+set registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set sum_x [expr {$sum_x + ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0}]
+    incr registers
+  }
+}
+set clock_x [expr {$sum_x / $registers / $dbu}]
+set clock_x [expr {max($model_right + 4.0, min($filter_left - 4.0, $clock_x))}]
+set_io_pin_constraint -region [span top [expr {$clock_x - 2.0}] [expr {$clock_x + 2.0}]] \
+  -pin_names {clk_core}
 
 # Scan over the west column
 set_io_pin_constraint -region [span top $core_left [expr {$core_left + $edge_column}]] \
