@@ -65,6 +65,36 @@ u_coef/gen_model_shadow[w].u_gate     shadow write of model word w     model sha
 u_coef/gen_filter_shadow[w].u_gate    shadow write of filter word w    filter shadow word w                0
 ====================================  ===============================  ==================================  ===========
 
+1.2 Clock tree level budget
+---------------------------
+
+The clk_core tree must bring every register within 350 ps of the clock port
+at the slow corner, with at most 80 ps between the earliest and the latest
+register that has no scheduled offset. The free registers hang on the root
+tree, and each clock gate is driven from the level of the root tree whose
+arrival, plus the gate and its own tree, lands its registers on the free
+registers' mean. Large gates are split into copies of at most 450 loads, each
+at the centre of its loads, so that no gated tree is deeper than three
+levels. The budget of each segment at the slow corner is given in the
+following table. A level is an SLVT BUFx12 with its M5 wire.
+
+========================================  ===========  ======================
+Segment                                   Levels       Budget (ps)
+========================================  ===========  ======================
+Clock port to tree root                   2            50
+Root to free register leaves              5            180 (36 a level)
+Leaf net to register clock pin            -            10
+Mean of the free registers                -            240
+Root to a gate's drive buffer             1 to 3       36 to 110
+Drive buffer and gate (BUFx6f, ICGx4)     2            55
+Gate to its registers                     2 to 3       75 to 110
+Spread about the mean                     -            +-30 (target 60 skew)
+Latest register                           -            at most 320 (limit 350)
+========================================  ===========  ======================
+
+Detailed routing moved the skew of run 007 from 65.3 ps after the tree to
+80.9 ps, so the tree is built with 20 ps of the skew limit left unused.
+
 2 Synchronizers
 ===============
 

@@ -65,8 +65,8 @@ Filter matrix             fakeregfile_64x64     R0      186.62, 146.11   north e
                                                                          the engine
 Output and receive, set   fakeram_256x64        R0      206.98, 132.14   north edge, pins west
 0                                                                        towards engine and capture
-Output and receive, set   fakeram_256x64        R0      206.98, 90.14    stacked below set 0
-1
+Output and receive, set   fakeram_256x64        R0      206.98, 86.11    below set 0, with a 4 um
+1                                                                        channel
 Delay line                fakeram7_256x32       MY      20.00, 0.00      south-west corner, pins
                                                                          east towards the NCO
 ========================  ====================  ======  ===============  ===========================
@@ -82,6 +82,9 @@ Basis channel                             20 um     one write register shared by
                                                     and the read registers of both
 Basis set 1 to model matrix               4 um      backs of both macros, no pins
 Filter matrix to output banks             12 um     pin channel of the output banks
+Output bank set 0 to set 1                4 um      both halos; with the banks abutted the
+                                                    router left an M4 spacing marker at the
+                                                    lower bank's top pin (runs 004 to 007)
 Engine, model to filter matrix            100.8 um  multiply-accumulate unit, vectors and
                                                     control of the engine
 Delay line to west edge                   20 um     at least 14 um, so that the rows beside
@@ -196,6 +199,34 @@ of 51 ohm/um. Every clock gate is made an SLVT ICGx4 before the tree is
 built, because the synthesized ICGx1 of the engine gate took 560 ps into the
 root of its 5,900-sink tree.
 
+The clk_core pin is placed on the north edge above the centre of the
+registers (flow/pins.tcl), as far as the pin range between the two matrix
+macros allows, and drives the tree root through an SLVT BUFx16f beside the
+pin. With the pin at the east end of the range, the wire from the pin to
+the root took about 100 ps of every register's insertion delay in a trial
+build of the tree, and 115 ps with the pin moved but no buffer.
+
+The tree builder is given every clock root and every gate output by name
+(-clk_nets), so that it builds the gated trees first, hangs the gates on a
+small tree of their own near the top of the root tree, and does not delay
+the free registers to match the gated trees. In run 007 the gates hung at
+the leaves of the root tree and the latest register arrived 419.5 ps after
+the clock edge. A gate whose loads number more than 300 or spread beyond
+50 um is split first into copies with the gate's own enable and test
+enable, each at the centre of its share of the loads: the engine gate into
+32 copies of about 185 registers, the capture gate into 9, and two of the
+shadow-word gates into 2. With copies of up to 450 loads within 60 um, two
+copies came out 22 and 24 ps late, which no trim can mend. After the
+tree, flow/cts_gates.tcl evens out each gate against the mean of the free
+registers. A gate whose registers lie more than 8 ps off that mean moves its
+clock pin to the tree net within 40 um whose arrival brings them closest
+without making them late, and a gate still early gets SLVT BUFx2 trims of
+about 16 ps ahead of its clock pin. A trial that let gates take taps
+further away loaded the upper tree nets with long wires and slowed every
+free register by 17 to 35 ps. A macro clock pin behind the engine gate may
+take a tap below any copy of the gate. The level budget of the tree is
+given in Clocking and Resets, section 1.2.
+
 The tree builder would put the macros on a tree of their own, so every macro
 clock pin is taken off its net before the tree is built
 (flow/cts_pre.tcl), and hung back after it by flow/cts_schedule.tcl. The
@@ -206,11 +237,16 @@ Every other pin gets an SLVT BUFx6f beside it, which moves in its place, so
 that no tree net that clocks registers carries the 25 fF of a macro clock
 pin. Each gate or buffer is then put on the tree net whose measured arrival,
 plus a wire term fitted for that pin, brings the pin nearest its planned
-arrival without passing it. The search runs up to eight rounds; a move that
-lands further from plan is undone, a pin never tries a tap twice, and the
-error of each prediction is carried into the pin's next choice, since a far
-tap's wire delay grows faster than its length. SLVT BUFx2 trims of about
-17 ps each then take up a remaining shortfall. Registers on port paths that
+arrival without passing it. The search runs up to eight rounds. Only a pin
+that came out late, or early by more than ten trims, tries again, a move
+that leaves a pin late is undone unless it was later before, a pin never
+tries a tap twice, and the error of each prediction is carried into the
+pin's next choice, since a far tap's wire delay grows faster than its
+length. SLVT BUFx2 trims of about 16 ps each then take up the remaining
+shortfall. Before this rule, a matrix read clock that had landed within
+1 ps of plan in one round was moved again in later rounds and ended 23 ps
+from plan in a trial. The earliest tap is the net of the clock port's
+buffer, at about 30 ps. Registers on port paths that
 lie more than 30 ps from the mean are moved in the same way, each behind an
 SLVT BUFx6f of its own, so that no far tap drives a register's clock pin
 straight. Arrivals are taken at the slow corner, midway between early and
@@ -257,12 +293,11 @@ the reference register, and in run 006 the routed hold slack of scan_in[6]
 came out 22 ps below the estimate at global route.
 
 After detailed routing, flow/eco.tcl extracts the routed design and times
-hold at both corners against the flow's constraints. With TXNC_ECO_REPAIR=1
-and a slack below 5 ps, it takes out the fillers, inserts hold buffers,
-legalizes, and routes again only the nets of added or moved cells. It runs
-in three sessions (check, repair, route), because a single session ran out
-of the machine's 47 GB in a trial on the run 006 database. Repair is off by
-default: in run 007 the check found -2.4 ps on one scan input against the
-flow's 25 ps input margin, and the repair took 3 buffers, but the detailed
-router then worked the whole die in every pass (16 minutes for the first,
-at 43 GB), so that run was stopped and the database before the change kept.
+hold at both corners against the flow's constraints. Where hold is below
+5 ps at either corner, it takes out the fillers, inserts hold buffers,
+legalizes only the new and resized cells, strips the wires of the touched
+nets, closes an incremental global route and routes again. It runs in three
+sessions (check, repair, route), because a single session ran out of the
+machine's 47 GB in a trial on the run 006 database. In run 007 a repair
+without the incremental global route made the detailed router work the
+whole die in every pass, and was stopped.

@@ -10,9 +10,10 @@ export POST_CTS_TCL           = flow/cts_post.tcl
 export TXNC_SKEW_SCHEDULE     = runs/skew_schedule.csv
 export TXNC_REPAIR           ?= setup hold
 
-# Hold is repaired 15 ps beyond zero, for the difference between the flow's
-# parasitics and those that sign-off extracts
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired 20 ps beyond zero, for the difference between the flow's
+# parasitics and those that sign-off extracts (13 ps at FF in run 007), and
+# so that about 5 ps remain for flat timing at the top
+export HOLD_SLACK_MARGIN      = 20
 
 # One buffer size for the whole tree, in SLVT, with wires on M5. Against
 # LVT buffers the SLVT tree took 64 ps off the mean register arrival on the

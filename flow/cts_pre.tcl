@@ -43,3 +43,141 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_pre: $taken macro clock pins taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Clone the large and the spread clock gates
+# ------------------------------------------------------------------------------
+
+# The engine gate clocks about 5,900 registers over the whole engine, and
+# the capture gate 200 registers beside banks at both ends of the die. A
+# gated tree that wide added five levels below its gate (run 007: latest
+# register 419.5 ps, and 389 ps for the capture registers in a trial of
+# this tree). The loads of such a gate are halved along the longer side of
+# their box until each part holds at most 300 loads within 50 um, and each
+# part gets a copy of the gate at its centre, with the gate's own enable
+# and test enable. Copies that size arrive early enough that trims can
+# even them out; with 450 loads and 60 um, two copies came out 22 and 24 ps
+# late, which no trim can mend.
+proc gate_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc split_loads {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $loads] < 16 || ([llength $loads] <= 300 && $width <= 50.0 && $height <= 50.0)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]]] \
+                 [split_loads [lrange $sorted $cut end]]]
+}
+
+proc load_centre {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]]
+}
+
+set cloned 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads [gate_loads $output]
+  if {![llength $loads]} {
+    continue
+  }
+  set groups [split_loads $loads]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set base [string map {/ _ . _ \\ {} [ {} ] {} $ {}} [$gate getName]]
+  for {set part 0} {$part < [llength $groups]} {incr part} {
+    set group [lindex $groups $part]
+    if {$part == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $strong_gate "${base}_clone$part"]
+      set net [odb::dbNet_create $block "${base}_clone${part}_clock"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lassign [load_centre $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  incr cloned
+  puts "cts_pre: [$gate getName] with [llength $loads] loads split into [llength $groups] gates"
+}
+puts "cts_pre: $cloned clock gates cloned"
+global_connect
+
+# ------------------------------------------------------------------------------
+# Tree builder arguments
+# ------------------------------------------------------------------------------
+
+# Every clock root and every gate output is named, so that the tree builder
+# puts the gates on a tree of their own at the top of the root tree, and
+# does not delay the free registers to match the gated trees. cts_gates.tcl
+# then evens out the gates against the free registers.
+set clock_nets {}
+foreach port {clk_core clk_smp clk_fh clk_apb} {
+  lappend clock_nets [[$block findBTerm $port] getNet]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL" && [llength [gate_loads $output]]} {
+      lappend clock_nets $output
+    }
+  }
+}
+set clock_names {}
+foreach net [lsort -unique $clock_nets] {
+  lappend clock_names [$net getName]
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_names { }]]
+puts "cts_pre: trees on [llength $clock_names] clock nets"

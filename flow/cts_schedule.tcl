@@ -10,109 +10,21 @@
 # Skew schedule
 # ------------------------------------------------------------------------------
 
-# Planned offset of each macro clock pin against the mean register arrival
-# of clk_core. Pins that the table leaves out are balanced (offset 0).
+# Planned offset of each macro clock pin (instance/pin, without escapes)
+# against the mean register arrival of clk_core. A pin may have a row for
+# each group of paths that it serves. Pins that the table leaves out are
+# balanced (offset 0).
 set ::schedule {}
 set file [open $::env(TXNC_SKEW_SCHEDULE)]
 gets $file
 while {[gets $file line] >= 0} {
-  if {[string match #* $line]} {
+  if {[string match #* $line] || ![string length [string trim $line]]} {
     continue
   }
-  lassign [split $line ,] master pin planned
-  dict set ::schedule $master/$pin $planned
+  lassign [split $line ,] pin planned
+  dict set ::schedule $pin $planned
 }
 close $file
-
-set ::block [ord::get_db_block]
-set ::dbu   [$::block getDbUnitsPerMicron]
-
-# ------------------------------------------------------------------------------
-# Arrivals and taps
-# ------------------------------------------------------------------------------
-
-# Rising arrival (ps) of clk_core at a pin at the slow corner, midway
-# between early and late, as the mean of the registers is taken
-proc pin_arrival {pin} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  set found [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $found clk_core slow]} {
-    return ""
-  }
-  return [expr {[dict get $found clk_core slow] * 1e12}]
-}
-
-proc is_trim {inst} {
-  return [string match *_trim_* [$inst getName]]
-}
-
-proc is_tree_buffer {inst} {
-  return [expr {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]] && ![is_trim $inst]}]
-}
-
-# Tree nets below a root, each with its driver's arrival and location. The
-# trims of other pins are no taps.
-proc tree_taps {net} {
-  set source [$net getFirstOutput]
-  if {$source ne "NULL"} {
-    set driver "[[$source getInst] getName]/[[$source getMTerm] getName]"
-    lassign [$source getAvgXY] - x y
-  } else {
-    set bterm [lindex [$net getBTerms] 0]
-    set driver [$bterm getName]
-    lassign [$bterm getFirstPinLocation] - x y
-  }
-  set taps [list [list $net [pin_arrival $driver] $x $y]]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend taps {*}[tree_taps $output]
-      }
-    }
-  }
-  return $taps
-}
-
-# Net at the top of the buffered tree that holds a net
-proc tree_root {net} {
-  while {1} {
-    set source [$net getFirstOutput]
-    if {$source eq "NULL" || ![is_tree_buffer [$source getInst]]} {
-      return $net
-    }
-    set net [[[$source getInst] findITerm A] getNet]
-  }
-}
-
-# A point in the rows 4 um off the macro edge that holds the pin, so that
-# cells added for the pin never land on the macro or its pin channel. A
-# register's cells go on the register.
-proc beside_pin {iterm} {
-  set box [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] - x y
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    if {$x < ([$box xMin] + [$box xMax]) / 2} {
-      set x [expr {[$box xMin] - 4 * $::dbu}]
-    } else {
-      set x [expr {[$box xMax] + 4 * $::dbu}]
-    }
-  }
-  return [list [expr {int($x)}] [expr {int($y)}]]
-}
-
-proc place_at {inst location} {
-  lassign $location x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-proc attach {iterm net} {
-  $iterm disconnect
-  $iterm connect $net
-}
 
 # ------------------------------------------------------------------------------
 # Movers
@@ -139,8 +51,9 @@ foreach inst [$::block getInsts] {
     }
     set root [$::block findNet [$property getValue]]
     set planned 0
-    if {[dict exists $::schedule [[$inst getMaster] getName]/$pin]} {
-      set planned [dict get $::schedule [[$inst getMaster] getName]/$pin]
+    set key "[string map {\\ {}} [$inst getName]]/$pin"
+    if {[dict exists $::schedule $key]} {
+      set planned [dict get $::schedule $key]
     }
     set mover $iterm
     set tree  [tree_root $root]
@@ -260,11 +173,39 @@ puts "cts_schedule: $port_count clk_core port registers"
 
 # Taps of each tree, and the delay from the mover's input to the clock pin,
 # through its gate or buffer
+# A pin behind a clock gate may take a tap below any copy of that gate,
+# since the copies share the gate's enable
 set ::taps {}
 proc add_taps {tree} {
-  if {![dict exists $::taps $tree]} {
-    dict set ::taps $tree [tree_taps $tree]
+  if {[dict exists $::taps $tree]} {
+    return
   }
+  set source [$tree getFirstOutput]
+  if {$source eq "NULL" || ![string match ICG* [[[$source getInst] getMaster] getName]]} {
+    dict set ::taps $tree [tree_taps $tree]
+    return
+  }
+  set enable [[[$source getInst] findITerm ENA] getNet]
+  set found {}
+  foreach iterm [$enable getITerms] {
+    set gate [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+      set output [[$gate findITerm GCLK] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set own 1
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set own 0
+        }
+      }
+      if {!$own} {
+        lappend found {*}[tree_taps $output]
+      }
+    }
+  }
+  dict set ::taps $tree $found
 }
 foreach name [dict keys $::pins] {
   add_taps [dict get $::pins $name tree]
@@ -375,13 +316,25 @@ if {[llength $fitted]} {
 }
 puts [format "cts_schedule: wire term %.3f ps/um from %d movers" $::wire_ps_per_um [llength $fitted]]
 
-# Rounds 2 to 8: a mover that came out late, or early by more than a trim,
-# tries another tap, with a wire term of its own from its last tap. A tap
+# Rounds 2 to 8: a mover that came out late, or early by more than ten
+# trims can make up, tries another tap, with a wire term of its own from
+# its last tap. A move that leaves a pin late is undone unless the pin was
+# later before, and an early pin is left for the trims. A tap
 # once tried is not tried again, so that a pin whose move was undone looks
 # further instead of going back and forth between two taps. The error of
 # each move's prediction is kept as a bias of the pin, so that its next
 # choice allows for what the wire term missed: a far tap's wire delay
 # grows faster than its length, and its load slows the tap.
+
+# A late pin costs more than any early one, because trims can only delay
+set ::trim_ps 16.0
+proc tap_cost {built target} {
+  if {$built > $target + 5.0} {
+    return [expr {1000.0 + $built - $target}]
+  }
+  return [expr {abs($target - $built)}]
+}
+
 proc tap_distance {name} {
   lassign [dict get $::pins $name tap] net time tap_x tap_y
   lassign [[dict get $::pins $name mover] getAvgXY] - x y
@@ -392,7 +345,7 @@ for {set round 2} {$round <= 8} {incr round} {
   foreach name [dict keys $::pins] {
     set built  [dict get $::pins $name built]
     set target [dict get $::pins $name target]
-    if {$built <= $target + 5.0 && $built >= $target - 15.0} {
+    if {$built <= $target + 5.0 && $built >= $target - 10 * $::trim_ps} {
       continue
     }
     set distance [tap_distance $name]
@@ -435,7 +388,7 @@ for {set round 2} {$round <= 8} {incr round} {
     puts [format "cts_schedule: round %d %s on %s, predicted %.1f, built %.1f, target %.1f" \
       $round $name [[lindex [dict get $::pins $name tap] 0] getName] \
       [dict get $::pins $name predicted] $new_built $target]
-    if {abs($built - $target) < abs([dict get $::pins $name built] - $target)} {
+    if {[tap_cost $built $target] < [tap_cost [dict get $::pins $name built] $target]} {
       attach [dict get $::pins $name mover] [lindex $tap 0]
       dict set ::pins $name tap $tap
       incr undone
@@ -459,7 +412,6 @@ for {set round 2} {$round <= 8} {incr round} {
 # round sets every pin's count from the delay that one buffer adds, so
 # that the counts settle in two or three rounds.
 set ::delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set ::trim_ps 16.0
 proc set_trims {name count} {
   set mover [dict get $::pins $name mover]
   foreach trim [dict get $::pins $name trims] {
