@@ -41,7 +41,7 @@ gds:       $(RESULTS)/6_final.gds
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/1_2_yosys.v: $(RTL) $(wildcard design.json) flow/config.mk flow/synth.mk
+$(RESULTS)/1_2_yosys.v: $(RTL) $(wildcard design.json) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
@@ -83,7 +83,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_2_place_iop.odb flow/supplies.tcl
 # The stock metrics report after the tree takes minutes on this block and
 # feeds nothing that the project reads. It is skipped for this stage alone,
 # since the floorplan check reads the floorplan stage's metrics.
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_leaves.tcl flow/cts_schedule.tcl constraints/hold_margin.sdc runs/skew_schedule.csv
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_common.tcl flow/cts_leaves.tcl flow/cts_gates.tcl flow/cts_schedule.tcl constraints/hold_margin.sdc runs/skew_schedule.csv
 	$(ORFS) do-cts SKIP_REPORT_METRICS=1
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/grt_pre.tcl
@@ -110,22 +110,41 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 CHECK = openroad -no_splash -no_init -threads $(THREADS) -exit
 
-.PHONY: ci check check-placed check-floorplan check-floorplan-bad early
+# The checks read the global placement, legalized and with the supplies of
+# the placement buffers connected, as detailed placement leaves them.
+# Without both, the placement, halo and power grid checks fail on cells
+# that lie between the rows.
+PLACED = $(RESULTS)/3_3_place_gp_legal.odb
+
+.PHONY: ci place-gp check check-placed check-placed-func check-placed-shift
+.PHONY: check-floorplan check-floorplan-bad early
 ci:
 	bash scripts/ci.sh
+place-gp: $(PLACED)
 check: check-placed check-floorplan check-floorplan-bad
 
+# The metrics report of global placement takes about two minutes and
+# nothing here reads it, so this rule skips it. The placement rule runs the
+# step again with the report.
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp SKIP_REPORT_METRICS=1
+
+$(PLACED): $(RESULTS)/3_3_place_gp.odb flow/supplies.tcl
+	printf '%s\n' 'read_db $<' detailed_placement 'source flow/supplies.tcl' 'write_db $@' \
+	  > $(RESULTS)/3_3_place_gp_legal.tcl
+	$(CHECK) $(RESULTS)/3_3_place_gp_legal.tcl | tee $(LOGS)/3_3_place_gp_legal.log
+
 # Unconstrained endpoints, unmatched constraints, macros and supplies
-check-placed: $(RESULTS)/3_place.odb
-	TXNC_ODB=$< TXNC_MODE=func  $(CHECK) scripts/check_placed.tcl
-	TXNC_ODB=$< TXNC_MODE=shift $(CHECK) scripts/check_placed.tcl
+check-placed: check-placed-func check-placed-shift
+check-placed-func check-placed-shift: check-placed-%: $(PLACED)
+	TXNC_ODB=$< TXNC_MODE=$* $(CHECK) scripts/check_placed.tcl
 
 # Floorplan and scan targets
-check-floorplan: $(RESULTS)/3_place.odb
+check-floorplan: $(PLACED)
 	TXNC_ODB=$< TXNC_METRICS=$(LOGS)/2_1_floorplan.json $(CHECK) scripts/check_floorplan.tcl
 
 # The same check on a spoiled copy must fail
-check-floorplan-bad: $(RESULTS)/3_place.odb
+check-floorplan-bad: $(PLACED)
 	! TXNC_ODB=$< TXNC_METRICS=$(LOGS)/2_1_floorplan.json \
 	  TXNC_SPOIL=tests/cases/floorplan_spoiled.tcl $(CHECK) scripts/check_floorplan.tcl
 
@@ -141,31 +160,61 @@ check-routed-bad: $(RESULTS)/6_final.odb
 	  TXNC_OFFSETS=$(REPORTS)/skew_schedule_spoiled.csv \
 	  TXNC_SPOIL=tests/cases/routed_spoiled.tcl $(CHECK) scripts/check_routed.tcl
 
-early: $(RESULTS)/3_place.odb
-	signoff run signoff/txnc.toml --early $<
+# Routed offset and served paths of each scheduled clock pin
+.PHONY: skew-schedule skew-schedule-bad
+skew-schedule: $(RESULTS)/6_final.odb
+	TXNC_ODB=$< TXNC_SPEF=$(RESULTS)/6_final.spef \
+	  TXNC_SCHEDULE_OUT=$(REPORTS)/skew_schedule.csv $(CHECK) scripts/skew_schedule.tcl
+
+# A spoiled schedule must stop it
+skew-schedule-bad: $(RESULTS)/6_final.odb
+	! TXNC_ODB=$< TXNC_SPEF=$(RESULTS)/6_final.spef TXNC_SKEW_SCHEDULE=tests/cases/skew_schedule_spoiled.csv \
+	  TXNC_SCHEDULE_OUT=$(REPORTS)/skew_schedule_spoiled_paths.csv $(CHECK) scripts/skew_schedule.tcl
+
+early: $(PLACED)
+	signoff run signoff/txnc.toml --early $< -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Hand-off views and sign-off
 # ------------------------------------------------------------------------------
 
-HANDOFF = build/handoff
+HANDOFF      = build/handoff
+HANDOFF_SPEF = build/signoff/txnc/parasitics
 
-# Each timing view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output. The
-# parasitics are those that the sign-off run extracted.
+# Standalone constraints of one mode and corner: mode file, corner, SPEF,
+# output, then any further setting
+HANDOFF_SDC = $(ORFS) run RUN_SCRIPT=scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(basename $(notdir $(4))) \
+              TXNC_SDC=$(1) TXNC_CORNER=$(2) TXNC_ODB=$(RESULTS)/6_final.odb TXNC_SPEF=$(3) TXNC_OUT=$(4) $(5)
+
+# Each timing model is written in a session of its own, because with both
+# corners loaded the fast model takes the slow clock-to-output. The models
+# read the implementation constraints with scan_en free and without
+# set_driving_cell, which write_timing_model would count into every arc of
+# a port. The parasitics are those that the sign-off run extracted.
 .PHONY: handoff signoff
 handoff: $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/txnc_slow.lib $(HANDOFF)/txnc_slow.lib
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/txnc_fast.lib $(HANDOFF)/txnc_fast.lib
-	cp $(RESULTS)/txnc.lef $(HANDOFF)/txnc.lef
+	mkdir -p $(HANDOFF)/model
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/txnc.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/txnc.v
-	cp constraints/func.sdc constraints/shift.sdc constraints/txnc.sdc runs/skew_schedule.csv $(HANDOFF)/
-	cp build/signoff/txnc/parasitics/SS.spef $(HANDOFF)/txnc_slow.spef
-	cp build/signoff/txnc/parasitics/FF.spef $(HANDOFF)/txnc_fast.spef
+	cp $(HANDOFF_SPEF)/SS.spef $(HANDOFF)/txnc_slow.spef
+	cp $(HANDOFF_SPEF)/FF.spef $(HANDOFF)/txnc_fast.spef
+	cp runs/skew_schedule.csv $(HANDOFF)/
+	$(call HANDOFF_SDC,constraints/func.sdc,slow,$(HANDOFF)/txnc_slow.spef,$(HANDOFF)/txnc_func_slow.sdc)
+	$(call HANDOFF_SDC,constraints/func.sdc,fast,$(HANDOFF)/txnc_fast.spef,$(HANDOFF)/txnc_func_fast.sdc)
+	$(call HANDOFF_SDC,constraints/shift.sdc,slow,$(HANDOFF)/txnc_slow.spef,$(HANDOFF)/txnc_shift_slow.sdc)
+	$(call HANDOFF_SDC,constraints/shift.sdc,fast,$(HANDOFF)/txnc_fast.spef,$(HANDOFF)/txnc_shift_fast.sdc)
+	$(call HANDOFF_SDC,constraints/flow.sdc,slow,$(HANDOFF)/txnc_slow.spef,$(HANDOFF)/model/txnc_model_slow.sdc,TXNC_DRIVE=0)
+	$(call HANDOFF_SDC,constraints/flow.sdc,fast,$(HANDOFF)/txnc_fast.spef,$(HANDOFF)/model/txnc_model_fast.sdc,TXNC_DRIVE=0)
+	$(ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_slow TXNC_CORNER=slow \
+	  TXNC_ODB=$(RESULTS)/6_final.odb TXNC_SPEF=$(HANDOFF)/txnc_slow.spef TXNC_SDC=$(HANDOFF)/model/txnc_model_slow.sdc \
+	  TXNC_LIB=$(HANDOFF)/txnc_slow.lib TXNC_LEF=$(HANDOFF)/txnc.lef
+	$(ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_fast TXNC_CORNER=fast \
+	  TXNC_ODB=$(RESULTS)/6_final.odb TXNC_SPEF=$(HANDOFF)/txnc_fast.spef TXNC_SDC=$(HANDOFF)/model/txnc_model_fast.sdc \
+	  TXNC_LIB=$(HANDOFF)/txnc_fast.lib
+	$(ORFS) run RUN_SCRIPT=scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check \
+	  TXNC_HANDOFF=$(HANDOFF) TXNC_WORK=$(WORK)/handoff_check
+	! $(ORFS) run RUN_SCRIPT=scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_spoiled \
+	  TXNC_HANDOFF=$(HANDOFF) TXNC_WORK=$(WORK)/handoff_check_spoiled TXNC_SPOIL=tests/cases/handoff_spoiled.tcl
 
 signoff: $(RESULTS)/6_final.gds
 	bash scripts/signoff.sh

@@ -3,8 +3,11 @@
 # ==============================================================================
 
 # Each change breaks one clock, area or threshold target, and
-# check_routed.tcl must report every one of them. Only the database is
-# changed, because the check reads the Liberty views afterwards.
+# check_routed.tcl must report every one of them. The database is changed
+# here, because the check reads the Liberty views afterwards, and the skew
+# schedule is swapped for a spoiled copy that the check reads later.
+
+set ::env(TXNC_SKEW_SCHEDULE) tests/cases/skew_schedule_spoiled.csv
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
