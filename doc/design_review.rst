@@ -2,10 +2,10 @@
 Design Review Record
 =====================
 
-The plan was reviewed against the requirements before design work, by
-readers who took no part in it. They worked concrete cases through the plan
-and reported the faults they could show. A second review of the plan later
-added three cases. Each finding and its outcome is listed in the following
+The plan was reviewed against the requirements before design work, in three
+independent readings (ordinary operation, limits with errors and mode
+changes, and the budgets), each working concrete cases through the plan. A
+second review of the plan later added three cases. Each finding and its outcome is listed in the following
 table. A run named in the last column is a testbench run (``+test=NAME``) or
 a script of the Reference Model.
 
@@ -57,7 +57,29 @@ R2-3   medium    An asynchronously asserted copy of          Copies of a reset i
                  mix of old and new bits.
 =====  ========  ==========================================  ==========================================  ===========================
 
-2 Smaller corrections
+2 Faults found after RTL freeze
+===============================
+
+The faults below were found after the RTL freeze of commit d74b23c, by the
+bench or by a sign-off check, and are listed in the following table with the
+change and the run that shows it.
+
+=====  ========  ==========================================  ==========================================  ===========================
+Case   Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ===========================
+PF-1   high      A stream restart between the engine's       The coefficient unit clears its pending     bench reset_sweep (restart
+                 apply request and the swap applied the      applies and blocks the swap while the       search over 64 clk_core
+                 abandoned block's coefficients, with no     restart is high; a swap that landed in the  cycles); failed on the
+                 swap cause and no refit count (RLS Engine,  cycle before the restart still counts       RTL of d74b23c
+                 section 4.4). Related to R2-1.              (commit f3972e7).                           (runs/008_bench_restart.txt)
+PF-2   medium    The rtl check paired the wrong registers:   Register arrays are mapped to flops as      signoff rtl on the
+                 synthesis widened the words of register     soon as they are read (commit a5629cb), so  synthesized netlist
+                 arrays, so flops were named by wide word.   each flop keeps its RTL word's name.        (runs/008_rtl_names.txt)
+                 Not a fault of the logic (equiv and
+                 gatesim passed).
+=====  ========  ==========================================  ==========================================  ===========================
+
+3 Smaller corrections
 =====================
 
 The following corrections were made to the plan without a test of their own.

@@ -29,6 +29,7 @@ step signoff      signoff run signoff/txnc.toml
 
 # Measures that the command leaves to the project
 step routed       make check-routed check-routed-bad THREADS="$threads"
+step schedule     make skew-schedule skew-schedule-bad THREADS="$threads"
 step scan_shift   bash scripts/scan_shift.sh
 step x_netlist    bash scripts/x_check.sh netlist
 
