@@ -25,6 +25,8 @@ Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow
        (RTL)     full sign-off        (extr.)   (extr.)      (SS)
 007    ee13972   detailed route, GDS, +16.5     0            +2.1       0         1, 0    132,188    18,453 cells
        (flow)    full sign-off        (extr.)   (extr.)      (FF)
+008    22fd9d0   synthesis to GDS,    +17.6     0            +11.8      0         0, 0    135,262    18,737 cells
+       (flow)    full sign-off        (extr.)   (extr.)      (FF)
 =====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -40,7 +42,11 @@ read (006_routed_pass.rst, section 3).
 Run 007 has the RTL of commit d74b23c, the placement of run 006 and the
 flow of commit ee13972 from the clock tree on.
 
-The skew schedule (skew_schedule.csv) lists the planned clock offsets. Its
-routed column holds the offsets of run 007, measured by
-scripts/check_routed.tcl on the extracted database, the worse of two
-instances where a master has two.
+Run 008 is rebuilt from synthesis with the RTL of commit f3972e7 and the
+flow of commit 22fd9d0 (008_closure.rst).
+
+The skew schedule (skew_schedule.csv) has one row for each scheduled clock
+pin and group of paths that it serves: its planned offset, which the clock
+tree hook reads, and the routed offset and the setup slack as built and with
+the pin balanced, which scripts/skew_schedule.tcl wrote from the routed
+database of run 008.
