@@ -55,4 +55,12 @@ scripts/check_routed.tcl failed on the rows above and passed the rest;
 scripts/skew_schedule.tcl passed; scripts/scan_shift.sh and
 scripts/x_check.sh netlist passed. Their spoiled inputs failed.
 
-HANDOFF_SECTION
+5 Hand-off views
+================
+
+``make handoff`` built the GDS, LEF, netlist with scan, SPEF at SS and FF,
+one Liberty model per corner, the standalone constraints of each mode and
+corner and the skew schedule into build/handoff (16 min 35 s). Its
+read-back check passed the pins, the models' pins and the constraints, and
+failed on the models' early clock-to-output, which equals the late one and
+reads up to 21 ps later than flat timing (runs/008_handoff.rst).

@@ -101,6 +101,9 @@ Open (signoff/pending lists each with its figure):
   first pass. The block was finished from the database before the ECO,
   with the ECO's check only (TXNC_ECO_REPAIR=0). Sign-off hold at FF needs
   no repair (+11.8 ps).
+- The hand-off models' early clock-to-output equals the late one, up to
+  21 ps later than flat timing, so the top must time output hold flat
+  (runs/008_handoff.rst); every other view passed its read-back check.
 - Release 1.0 was not built from a clean clone: its figures come from the
   stages of run 008 run one by one in the working checkout at the commits
   named above (runs/RELEASE_1.0.rst).
@@ -142,7 +145,7 @@ on this machine (15 cores, 47 GB) in run 008.
 | `make place` | synthesis, floorplan and placement into build/flow | 24 min at 8 threads, 2 GB |
 | `make gds` | the clock tree, global and detailed routing, the hold ECO (flow/eco.tcl), the final report and GDS | clock tree 14 min, global route 16 min (8 threads); detailed route 100 min at 6 threads, 43.5 GB |
 | `make signoff` | GDS, then `signoff run signoff/txnc.toml` and the project's routed checks, skew schedule, scan shift simulation and four-state check on the netlist | sign-off run 29 min at -j 12 |
-| `make handoff` | GDS, LEF, a Liberty model per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check | HANDOFF_TIME |
+| `make handoff` | GDS, LEF, a Liberty model per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check | 16.5 min at 2 threads |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
 committed. Without it, `make` builds into a plain `build/` folder.
