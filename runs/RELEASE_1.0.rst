@@ -29,7 +29,10 @@ in the session.
 (commit c1af463), ``signoff run signoff/txnc.toml -j 12`` (the record check
 comparing against runs/signoff.csv) gave:
 
-RELEASE_VERDICT
+``SIGNOFF OPEN txnc (not signed off): 28 passed; open: clocks`` in 33 min,
+with the record check passing 16 of 16 figures against runs/signoff.csv
+(excerpt in RELEASE_1.0_signoff.txt). Every failing item stands under a
+pending row.
 
 ``--release`` was not run, because the block is not signed off.
 

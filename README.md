@@ -25,7 +25,8 @@ coverage pass. The project's own routed check misses two clock targets: the
 clk_core insertion delay is 360.4 ps against 350 ps, and the skew among
 registers 84.3 ps against 80 ps (run 007: 419.5 and 80.9 ps). These four
 misses stand in signoff/pending with their cause. The release run with
-that list is recorded in runs/RELEASE_1.0.rst.
+that list (commit c1af463) gave `SIGNOFF OPEN`: 28 checks passed, clocks
+open, and the record check within its bars (runs/RELEASE_1.0.rst).
 
 ## Targets and results
 
