@@ -73,10 +73,22 @@ at the slow corner, with at most 80 ps between the earliest and the latest
 register that has no scheduled offset. The free registers hang on the root
 tree, and each clock gate is driven from the level of the root tree whose
 arrival, plus the gate and its own tree, lands its registers on the free
-registers' mean. Large gates are split into copies of at most 450 loads, each
-at the centre of its loads, so that no gated tree is deeper than three
-levels. The budget of each segment at the slow corner is given in the
-following table. A level is an SLVT BUFx12 with its M5 wire.
+registers' mean. Large gates are split into copies of at most 200 loads
+within 50 um, each at the centre of its loads, so that no gated tree is
+deeper than three levels; loads on both sides of a macro go to different
+copies, so that no gated tree is centred on a macro. Three rules keep long
+wires off the tree:
+
+- a macro clock pin or port register whose tap lies more than 25 um away
+  is fed through an SLVT BUFx12 beside the tap, so that its wire hangs on
+  a buffer of its own and not on a net that also clocks gates or registers;
+- a leaf whose loads spread more than 30 um from their centre is split,
+  down to single loads;
+- a register that hangs on an upper net among leaf buffers, further than
+  30 um from its driver, gets a buffer of its own on that net.
+
+The budget of each segment at the slow corner is given in the following
+table. A level is an SLVT BUFx12 with its M5 wire.
 
 ========================================  ===========  ======================
 Segment                                   Levels       Budget (ps)

@@ -83,9 +83,11 @@ proc relocate_leaves {limit_um} {
 # A leaf net whose loads still spread further than the limit from their
 # centre is split in two along its longer side, and each half gets a
 # buffer of the driver's cell at its centre, fed from the driver's input.
-# The halves are split again until each lies within the limit or holds
-# fewer than eight loads. In a trial on the run 006 tree this left the
-# clk_fh registers along the west edge, 30 to a leaf over up to 78 um.
+# The halves are split again until each lies within the limit. In a trial
+# on the run 006 tree this left the clk_fh registers along the west edge,
+# 30 to a leaf over up to 78 um. Halves of fewer than eight loads were
+# left whole up to run 008, where a leaf of six capture registers spread
+# over 150 um and their clock slew reached 89 ps at TT.
 proc load_points {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -130,7 +132,7 @@ proc split_leaf {net limit_um} {
   set driver [[$net getFirstOutput] getInst]
   set points [load_points $net]
   set centre [centre_of $points]
-  if {[llength $points] < 8 || [spread_of $points $centre] <= $limit_um} {
+  if {[llength $points] < 2 || [spread_of $points $centre] <= $limit_um} {
     return
   }
   set xs [lmap point $points {lindex $point 1}]
@@ -188,5 +190,73 @@ proc split_leaves {limit_um} {
   puts [format "cts_leaves: %d leaf buffers added by splits" [expr {$::leaf_splits - $before}]]
 }
 
+# A register that the tree builder hung on an upper net, among the leaf
+# buffers, sees that net's long wire. In run 008 a clk_smp synchronizer
+# register sat on a level-1 net that spanned 226 um, and its clock slew
+# was the block's worst (100.4 ps at TT against 60 ps). Registers of such
+# a net that lie further than the limit from its driver go on a buffer of
+# the driver's cell at their centre, fed from the same net, so that they
+# sit one level down like the leaves beside them. Clock gates are left to
+# cts_gates.tcl.
+proc is_register {iterm} {
+  return [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc hang_far_registers {limit_um} {
+  set added 0
+  set nets {}
+  foreach net [$::leaf_block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set source [$net getFirstOutput]
+    set driver [$source getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]] || [string match *_trim* [$driver getName]]} {
+      continue
+    }
+    set points [load_points $net]
+    set registers {}
+    foreach point $points {
+      if {[is_register [lindex $point 0]]} {
+        lappend registers $point
+      }
+    }
+    if {![llength $registers] || 2 * [llength $registers] >= [llength $points]} {
+      continue
+    }
+    lassign [$source getAvgXY] - driver_x driver_y
+    set far {}
+    foreach point $registers {
+      lassign $point - x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($::leaf_dbu) > $limit_um} {
+        lappend far $point
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    incr ::leaf_splits
+    set buffer [odb::dbInst_create $::leaf_block [$driver getMaster] "[$driver getName]_far$::leaf_splits"]
+    set output [odb::dbNet_create $::leaf_block "[$net getName]_far$::leaf_splits"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    place_centre $buffer [centre_of $far]
+    split_leaf $output $limit_um
+    incr added
+    puts [format "cts_leaves: %d registers of %s hung on a buffer of their own" \
+      [llength $far] [$net getName]]
+  }
+  puts "cts_leaves: $added buffers added for registers on upper nets"
+}
+
 relocate_leaves 30.0
 split_leaves 30.0
+hang_far_registers 30.0

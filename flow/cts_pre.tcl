@@ -53,11 +53,24 @@ puts "cts_pre: $taken macro clock pins taken off the tree"
 # gated tree that wide added five levels below its gate (run 007: latest
 # register 419.5 ps, and 389 ps for the capture registers in a trial of
 # this tree). The loads of such a gate are halved along the longer side of
-# their box until each part holds at most 300 loads within 50 um, and each
+# their box until each part holds at most 300 loads within 50 um (200 since
+# run 008, below), and each
 # part gets a copy of the gate at its centre, with the gate's own enable
 # and test enable. Copies that size arrive early enough that trims can
 # even them out; with 450 loads and 60 um, two copies came out 22 and 24 ps
 # late, which no trim can mend.
+#
+# In run 008 two rules left long wires. Parts of fewer than 16 loads were
+# not split, and one capture copy clocked two groups of six registers
+# 150 um apart (89 ps of clock slew at TT against 60 ps). And the part of
+# the engine gate that kept the gate itself had registers on both sides of
+# a basis bank, so its centre, its gate and its leaf buffers landed on the
+# bank's far edge, 25 to 35 um from their registers; that part held the
+# latest registers of the block (360.4 ps). Now a part of any size is
+# split while it spans more than 50 um, and a part with loads on both sides
+# of a macro is parted at the macro. Parting at the macros left parts of up
+# to 254 loads under the old limit of 300, and two of them came out 30 ps
+# late in a trial, so a part now holds at most 200 loads.
 proc gate_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -79,8 +92,24 @@ proc split_loads {loads} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {[llength $loads] < 16 || ([llength $loads] <= 300 && $width <= 50.0 && $height <= 50.0)} {
+  set across [macro_across $xs $ys]
+  if {[llength $loads] < 2 ||
+      ([llength $loads] <= 200 && $width <= 50.0 && $height <= 50.0 && $across eq "")} {
     return [list $loads]
+  }
+  # Loads on both sides of a macro are parted at the macro
+  if {$across ne ""} {
+    lassign $across axis middle
+    set low {}
+    set high {}
+    foreach iterm $loads {
+      if {[lindex [$iterm getAvgXY] $axis] < $middle} {
+        lappend low $iterm
+      } else {
+        lappend high $iterm
+      }
+    }
+    return [concat [split_loads $low] [split_loads $high]]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set keyed {}
@@ -94,6 +123,38 @@ proc split_loads {loads} {
   set cut [expr {[llength $sorted] / 2}]
   return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]]] \
                  [split_loads [lrange $sorted $cut end]]]
+}
+
+# Macro boxes, each with a 2 um halo
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+    lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# Axis (1 for x, 2 for y) and cut line of a macro that stands between the
+# loads, with loads beyond both its edges on that axis and its box across
+# theirs on the other, or empty. The tree builder centres a gated tree on
+# its loads' box and moves any buffer off a macro to the macro's edge.
+proc macro_across {xs ys} {
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$mx0 > $x0 && $mx1 < $x1 && $my1 > $y0 && $my0 < $y1} {
+      return [list 1 [expr {($mx0 + $mx1) / 2}]]
+    }
+    if {$my0 > $y0 && $my1 < $y1 && $mx1 > $x0 && $mx0 < $x1} {
+      return [list 2 [expr {($my0 + $my1) / 2}]]
+    }
+  }
+  return ""
 }
 
 proc load_centre {loads} {

@@ -240,6 +240,75 @@ foreach name [dict keys $::pins] {
 }
 
 # ------------------------------------------------------------------------------
+# Tap buffers
+# ------------------------------------------------------------------------------
+
+# A pin whose tap lies further than 25 um away is fed through an SLVT
+# BUFx12 beside the tap's driver, so that the long wire to the pin hangs on
+# a buffer of its own and not on the tree net. In run 008 two trims hung
+# straight on one leaf net of the root tree, 115 and 130 um away; that net
+# also fed the engine gate, whose clock pin then saw 75 ps of slew at TT,
+# and the registers below that gate were the latest of the block. The tap
+# buffer adds about 15 ps, which the tap choice allows for.
+set ::tap_cell  [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set ::tap_reach 25.0
+set ::tap_ps    15.0
+
+proc pin_tap_distance {name tap} {
+  lassign $tap net time tap_x tap_y
+  lassign [[dict get $::pins $name mover] getAvgXY] - x y
+  return [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+}
+
+# Net that feeds the pin's first trim or its mover from its tap: the tap
+# net itself, or the output of the pin's tap buffer
+proc feed_net {name} {
+  set tap [dict get $::pins $name tap]
+  lassign $tap net time tap_x tap_y
+  set buffer ""
+  if {[dict exists $::pins $name tap_buffer]} {
+    set buffer [dict get $::pins $name tap_buffer]
+  }
+  if {[pin_tap_distance $name $tap] <= $::tap_reach} {
+    if {$buffer ne ""} {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict unset ::pins $name tap_buffer
+    }
+    return $net
+  }
+  if {$buffer eq ""} {
+    set base "[string map {/ _ . _ \\ {} [ {} ] {} $ {}} $name]_trim"
+    set buffer [odb::dbInst_create $::block $::tap_cell "${base}_tap"]
+    set output [odb::dbNet_create $::block "${base}_tap_clock"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    dict set ::pins $name tap_buffer $buffer
+  }
+  place_at $buffer [list [expr {int($tap_x)}] [expr {int($tap_y)}]]
+  attach [$buffer findITerm A] $net
+  return [[$buffer findITerm Y] getNet]
+}
+
+# The mover on a tap, through a tap buffer where the tap is far
+proc hang_pin {name tap} {
+  dict set ::pins $name tap $tap
+  set trims [dict get $::pins $name trims]
+  set feed [feed_net $name]
+  if {[llength $trims]} {
+    attach [[lindex $trims 0] findITerm A] $feed
+  } else {
+    attach [dict get $::pins $name mover] $feed
+  }
+}
+
+# Tap buffer delay in a measured arrival, for the wire term
+proc tap_extra {name tap} {
+  return [expr {[pin_tap_distance $name $tap] > $::tap_reach ? $::tap_ps : 0.0}]
+}
+
+# ------------------------------------------------------------------------------
 # Tap choice
 # ------------------------------------------------------------------------------
 
@@ -265,6 +334,9 @@ proc pick_tap {name latest} {
       set wire [dict get $::pins $name wire]
     }
     set predicted [expr {$time + $wire * $distance + [dict get $::pins $name lag]}]
+    if {$distance > $::tap_reach} {
+      set predicted [expr {$predicted + $::tap_ps}]
+    }
     if {[dict exists $::pins $name bias]} {
       set predicted [expr {$predicted + [dict get $::pins $name bias]}]
     }
@@ -295,8 +367,7 @@ proc measure_all {} {
 # Round 1: every mover on its predicted tap
 foreach name [dict keys $::pins] {
   set tap [pick_tap $name [expr {[dict get $::pins $name target] + 2.0}]]
-  attach [dict get $::pins $name mover] [lindex $tap 0]
-  dict set ::pins $name tap $tap
+  hang_pin $name $tap
   dict set ::pins $name tried [list [lindex $tap 0]]
 }
 measure_all
@@ -308,7 +379,8 @@ foreach name [dict keys $::pins] {
   lassign [[dict get $::pins $name mover] getAvgXY] - x y
   set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
   if {$distance > 20.0} {
-    lappend fitted [expr {([dict get $::pins $name built] - $time - [dict get $::pins $name lag]) / $distance}]
+    lappend fitted [expr {([dict get $::pins $name built] - $time - [dict get $::pins $name lag]
+                           - [tap_extra $name [dict get $::pins $name tap]]) / $distance}]
   }
 }
 if {[llength $fitted]} {
@@ -351,14 +423,14 @@ for {set round 2} {$round <= 8} {incr round} {
     set distance [tap_distance $name]
     if {$distance > 10.0} {
       set time [lindex [dict get $::pins $name tap] 1]
-      dict set ::pins $name wire [expr {max(0.0, ($built - $time - [dict get $::pins $name lag]) / $distance)}]
+      dict set ::pins $name wire [expr {max(0.0, ($built - $time - [dict get $::pins $name lag]
+                                                  - [tap_extra $name [dict get $::pins $name tap]]) / $distance)}]
     }
     set latest [expr {$built > $target ? $target - 3.0 : $target + 2.0}]
     set tap [pick_tap $name $latest]
     if {$tap ne "" && [lindex $tap 0] ne [lindex [dict get $::pins $name tap] 0]} {
-      attach [dict get $::pins $name mover] [lindex $tap 0]
       dict set ::pins $name previous [list [dict get $::pins $name tap] $built]
-      dict set ::pins $name tap $tap
+      hang_pin $name $tap
       dict set ::pins $name tried [concat [dict get $::pins $name tried] [list [lindex $tap 0]]]
       dict set ::pins $name predicted $::picked_prediction
       incr moved
@@ -389,8 +461,7 @@ for {set round 2} {$round <= 8} {incr round} {
       $round $name [[lindex [dict get $::pins $name tap] 0] getName] \
       [dict get $::pins $name predicted] $new_built $target]
     if {[tap_cost $built $target] < [tap_cost [dict get $::pins $name built] $target]} {
-      attach [dict get $::pins $name mover] [lindex $tap 0]
-      dict set ::pins $name tap $tap
+      hang_pin $name $tap
       incr undone
     }
   }
@@ -420,7 +491,8 @@ proc set_trims {name count} {
     odb::dbNet_destroy $output
   }
   set trims {}
-  set drive [lindex [dict get $::pins $name tap] 0]
+  dict set ::pins $name trims {}
+  set drive [feed_net $name]
   set base "[string map {/ _ . _ \\ {} [ {} ] {} $ {}} $name]_trim"
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $::block $::delay_cell "${base}_$i"]
