@@ -101,7 +101,7 @@ if {$phase eq "check"} {
   read_parasitics $spef
 
   foreach corner [sta::scenes] {
-    set path [lindex [find_timing_paths -path_delay min -scenes $corner] 0]
+    set path [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0]
     if {$path eq ""} {
       error "eco: no hold path at corner $corner"
     }
