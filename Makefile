@@ -83,7 +83,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_2_place_iop.odb flow/supplies.tcl
 # The stock metrics report after the tree takes minutes on this block and
 # feeds nothing that the project reads. It is skipped for this stage alone,
 # since the floorplan check reads the floorplan stage's metrics.
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_common.tcl flow/cts_leaves.tcl flow/cts_gates.tcl flow/cts_schedule.tcl constraints/hold_margin.sdc runs/skew_schedule.csv
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_common.tcl flow/cts_leaves.tcl flow/cts_gates.tcl flow/cts_schedule.tcl constraints/hold_margin.sdc constraints/skew_plan.csv
 	$(ORFS) do-cts SKIP_REPORT_METRICS=1
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/grt_pre.tcl

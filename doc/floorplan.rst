@@ -260,9 +260,15 @@ at TT against the limit of 60 ps. Each tree buffer whose loads are mostly
 registers and lie more than 30 um from it goes to the centre of its loads,
 and a leaf whose loads still spread further is split in two along its longer
 side, with a second buffer of the same cell, until each half lies within
-30 um or holds fewer than eight loads.
-The planned offsets are kept in runs/skew_schedule.csv and listed in the
-following table. Every other macro clock pin is balanced with the registers
+30 um (down to single loads since run 008, where a leaf of six capture
+registers spread over 150 um). A register left on an upper net, more than
+30 um from its driver, gets a buffer of its own on that net. A pin whose
+tap lies more than 25 um away is fed through an SLVT BUFx12 beside the
+tap, so that its long wire never loads a tree net: in run 008 two such
+wires on one leaf net slowed the engine gate that the net also fed.
+The planned offsets are kept in constraints/skew_plan.csv, which the clock
+tree hook reads, and listed in the following table; runs/skew_schedule.csv
+adds the routed offset of each pin and the paths that it serves. Every other macro clock pin is balanced with the registers
 (offset 0).
 
 ==============================  ============  =============================================

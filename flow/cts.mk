@@ -7,7 +7,7 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
-export TXNC_SKEW_SCHEDULE     = runs/skew_schedule.csv
+export TXNC_SKEW_PLAN         = constraints/skew_plan.csv
 export TXNC_REPAIR           ?= setup hold
 
 # Hold is repaired 20 ps beyond zero, for the difference between the flow's

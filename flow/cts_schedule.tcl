@@ -15,7 +15,7 @@
 # each group of paths that it serves. Pins that the table leaves out are
 # balanced (offset 0).
 set ::schedule {}
-set file [open $::env(TXNC_SKEW_SCHEDULE)]
+set file [open $::env(TXNC_SKEW_PLAN)]
 gets $file
 while {[gets $file line] >= 0} {
   if {[string match #* $line] || ![string length [string trim $line]]} {

@@ -4,8 +4,10 @@
 
 # TXNC_ODB names the routed database, TXNC_SPEF its extracted parasitics
 # and TXNC_SCHEDULE_OUT the table to write. TXNC_SKEW_SCHEDULE names the
-# planned table, runs/skew_schedule.csv if unset. Without TXNC_SPEF the
-# parasitics are estimated, and the table's comment line says so.
+# published table, runs/skew_schedule.csv if unset, whose planned offsets
+# must equal the plan that the clock tree hook read (TXNC_SKEW_PLAN,
+# constraints/skew_plan.csv if unset). Without TXNC_SPEF the parasitics are
+# estimated, and the table's comment line says so.
 
 set header "pin,planned_ps,routed_ss_ps,start_group,end_group,slack_built_ps,slack_balanced_ps"
 set failures 0
@@ -54,6 +56,37 @@ set stopped [catch {
   close $file
   if {![dict size $planned]} {
     error "no planned offset in $schedule_file"
+  }
+
+  # The table's plan must be the one that the clock tree hook read
+  set plan_file constraints/skew_plan.csv
+  if {[info exists ::env(TXNC_SKEW_PLAN)]} {
+    set plan_file $::env(TXNC_SKEW_PLAN)
+  }
+  set plan {}
+  set file [open $plan_file]
+  if {[gets $file line] < 0 || $line ne "pin,planned_ps"} {
+    fail "unparsed header in $plan_file: $line"
+  }
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    set fields [split $line ,]
+    lassign $fields pin offset
+    if {[llength $fields] != 2 || ![string is double -strict $offset]} {
+      fail "unparsed line in $plan_file: $line"
+      continue
+    }
+    dict set plan $pin $offset
+  }
+  close $file
+  foreach pin [lsort -unique [concat [dict keys $plan] [dict keys $planned]]] {
+    set in_plan  [expr {[dict exists $plan $pin] ? [dict get $plan $pin] : "none"}]
+    set in_table [expr {[dict exists $planned $pin] ? [dict get $planned $pin] : "none"}]
+    if {$in_plan eq "none" || $in_table eq "none" || $in_plan != $in_table} {
+      fail "$pin planned $in_plan ps in $plan_file and $in_table ps in $schedule_file"
+    }
   }
 
   # ----------------------------------------------------------------------------
