@@ -166,10 +166,13 @@ skew-schedule: $(RESULTS)/6_final.odb
 	TXNC_ODB=$< TXNC_SPEF=$(RESULTS)/6_final.spef \
 	  TXNC_SCHEDULE_OUT=$(REPORTS)/skew_schedule.csv $(CHECK) scripts/skew_schedule.tcl
 
-# A spoiled schedule must stop it
+# A spoiled schedule must stop it, and so must a plan that differs from the
+# published table
 skew-schedule-bad: $(RESULTS)/6_final.odb
 	! TXNC_ODB=$< TXNC_SPEF=$(RESULTS)/6_final.spef TXNC_SKEW_SCHEDULE=tests/cases/skew_schedule_spoiled.csv \
 	  TXNC_SCHEDULE_OUT=$(REPORTS)/skew_schedule_spoiled_paths.csv $(CHECK) scripts/skew_schedule.tcl
+	! TXNC_ODB=$< TXNC_SPEF=$(RESULTS)/6_final.spef TXNC_SKEW_PLAN=tests/cases/skew_plan_spoiled.csv \
+	  TXNC_SCHEDULE_OUT=$(REPORTS)/skew_schedule_plan_spoiled.csv $(CHECK) scripts/skew_schedule.tcl
 
 early: $(PLACED)
 	signoff run signoff/txnc.toml --early $< -j $(THREADS)
