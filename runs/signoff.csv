@@ -1,15 +1,15 @@
 name,figure,value
 txnc,bench_msps,265.625
-txnc,cell_area_um2,18736.8
+txnc,cell_area_um2,18783
 txnc,core_area_um2,42440.7
 txnc,die_area_um2,44592.2
 txnc,excepted_endpoints,904
 txnc,exceptions,22
-txnc,hold_slack_ns,0.011756
+txnc,hold_slack_ns,0.01187
 txnc,max_delays_ns,17.5702
 txnc,period_ns,0.94117
-txnc,power_mw,102.182
-txnc,setup_slack_ns,0.017624
+txnc,power_mw,105.117
+txnc,setup_slack_ns,0.022275
 txnc,synth_cells,130880
-txnc,timed_endpoints,68496
-txnc,wire_length_um,725314
+txnc,timed_endpoints,68522
+txnc,wire_length_um,724868
