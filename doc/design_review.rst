@@ -77,6 +77,13 @@ PF-2   medium    The rtl check paired the wrong registers:   Register arrays are
                  arrays, so flops were named by wide word.   each flop keeps its RTL word's name.        (runs/008_rtl_names.txt)
                  Not a fault of the logic (equiv and
                  gatesim passed).
+PF-3   medium    The clock tree of run 008 missed its        Far taps are fed through a buffer beside    signoff clocks and
+                 insertion delay, skew, clock-pin slew and   the tap, gate copies are parted at macros   scripts/check_routed.tcl
+                 port-register window: long wires on tree    and held to 200 loads within 50 um, and     on the routed database
+                 nets (two macro trims 115 and 130 um from   spread leaves are split to single loads     of run 009
+                 a root leaf that also fed the engine gate,  (commit b754c82).                           (runs/009_closure.rst)
+                 a gated tree centred on a basis bank, and
+                 two leaves over 150 um).
 =====  ========  ==========================================  ==========================================  ===========================
 
 3 Smaller corrections

@@ -1,16 +1,16 @@
 pin,planned_ps,routed_ss_ps,start_group,end_group,slack_built_ps,slack_balanced_ps
-# planned offsets are the clock tree hook's input, and the other columns were written by scripts/skew_schedule.tcl from build/flow/results/asap7/txnc/base/6_final.odb at the slow corner with extracted parasitics from build/flow/results/asap7/txnc/base/6_final.spef
-u_rls/u_model_matrix/u_macro/rclk,-100,-101.0,u_rls/u_ctrl,u_rls/u_model_matrix/u_macro,423.0,524.0
-u_rls/u_model_matrix/u_macro/rclk,-100,-101.0,u_rls/u_model_matrix/u_macro,u_rls/u_mac,534.5,433.5
-u_rls/u_model_matrix/u_macro/rclk,-100,-101.0,u_rls/u_refit,u_rls/u_model_matrix/u_macro,305.9,407.0
-u_rls/u_filter_matrix/u_macro/rclk,-100,-109.7,u_rls/u_ctrl,u_rls/u_filter_matrix/u_macro,378.3,488.0
-u_rls/u_filter_matrix/u_macro/rclk,-100,-109.7,u_rls/u_filter_matrix/u_macro,u_rls/u_mac,496.9,387.3
-u_rls/u_filter_matrix/u_macro/rclk,-100,-109.7,u_rls/u_refit,u_rls/u_filter_matrix/u_macro,289.7,399.3
-u_capture/gen_set[0].u_basis_bank/u_macro/clk,-80,-85.5,u_capture,u_capture/gen_set[0].u_basis_bank/u_macro,411.7,497.2
-u_capture/gen_set[0].u_basis_bank/u_macro/clk,-80,-85.5,u_rls/u_ctrl,u_capture/gen_set[0].u_basis_bank/u_macro,509.5,595.0
-u_capture/gen_set[0].u_basis_bank/u_macro/clk,-80,-85.5,u_rls/u_refit,u_capture/gen_set[0].u_basis_bank/u_macro,392.0,477.4
-u_capture/gen_set[0].u_basis_bank/u_macro/clk,-80,-85.5,u_capture/gen_set[0].u_basis_bank/u_macro,u_capture,600.4,514.9
-u_capture/gen_set[1].u_basis_bank/u_macro/clk,-80,-85.6,u_capture,u_capture/gen_set[1].u_basis_bank/u_macro,379.2,464.9
-u_capture/gen_set[1].u_basis_bank/u_macro/clk,-80,-85.6,u_rls/u_ctrl,u_capture/gen_set[1].u_basis_bank/u_macro,520.0,605.6
-u_capture/gen_set[1].u_basis_bank/u_macro/clk,-80,-85.6,u_rls/u_refit,u_capture/gen_set[1].u_basis_bank/u_macro,405.7,491.3
-u_capture/gen_set[1].u_basis_bank/u_macro/clk,-80,-85.6,u_capture/gen_set[1].u_basis_bank/u_macro,u_capture,583.6,498.0
+# planned offsets are those of constraints/skew_plan.csv, the clock tree hook's input, and the other columns were written by scripts/skew_schedule.tcl from build/flow/results/asap7/txnc/base/6_final.odb at the slow corner with extracted parasitics from build/flow/results/asap7/txnc/base/6_final.spef
+u_rls/u_model_matrix/u_macro/rclk,-100,-105.5,u_rls/u_ctrl,u_rls/u_model_matrix/u_macro,432.4,537.9
+u_rls/u_model_matrix/u_macro/rclk,-100,-105.5,u_rls/u_model_matrix/u_macro,u_rls/u_mac,503.9,398.5
+u_rls/u_model_matrix/u_macro/rclk,-100,-105.5,u_rls/u_refit,u_rls/u_model_matrix/u_macro,300.9,406.4
+u_rls/u_filter_matrix/u_macro/rclk,-100,-103.4,u_rls/u_ctrl,u_rls/u_filter_matrix/u_macro,395.8,499.3
+u_rls/u_filter_matrix/u_macro/rclk,-100,-103.4,u_rls/u_filter_matrix/u_macro,u_rls/u_mac,459.0,355.6
+u_rls/u_filter_matrix/u_macro/rclk,-100,-103.4,u_rls/u_refit,u_rls/u_filter_matrix/u_macro,291.0,394.5
+u_capture/gen_set[0].u_basis_bank/u_macro/clk,-80,-80.6,u_capture,u_capture/gen_set[0].u_basis_bank/u_macro,415.8,496.4
+u_capture/gen_set[0].u_basis_bank/u_macro/clk,-80,-80.6,u_rls/u_ctrl,u_capture/gen_set[0].u_basis_bank/u_macro,520.2,600.8
+u_capture/gen_set[0].u_basis_bank/u_macro/clk,-80,-80.6,u_rls/u_refit,u_capture/gen_set[0].u_basis_bank/u_macro,398.8,479.4
+u_capture/gen_set[0].u_basis_bank/u_macro/clk,-80,-80.6,u_capture/gen_set[0].u_basis_bank/u_macro,u_capture,597.5,516.8
+u_capture/gen_set[1].u_basis_bank/u_macro/clk,-80,-80.9,u_capture,u_capture/gen_set[1].u_basis_bank/u_macro,383.6,464.4
+u_capture/gen_set[1].u_basis_bank/u_macro/clk,-80,-80.9,u_rls/u_ctrl,u_capture/gen_set[1].u_basis_bank/u_macro,530.7,611.6
+u_capture/gen_set[1].u_basis_bank/u_macro/clk,-80,-80.9,u_rls/u_refit,u_capture/gen_set[1].u_basis_bank/u_macro,412.5,493.4
+u_capture/gen_set[1].u_basis_bank/u_macro/clk,-80,-80.9,u_capture/gen_set[1].u_basis_bank/u_macro,u_capture,583.2,502.3

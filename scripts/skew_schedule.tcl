@@ -337,7 +337,7 @@ set stopped [catch {
 
   set file [open $output w]
   puts $file $header
-  puts $file "# planned offsets are the clock tree hook's input, and the other columns were written by scripts/skew_schedule.tcl from $::env(TXNC_ODB) at the slow corner with $parasitics"
+  puts $file "# planned offsets are those of constraints/skew_plan.csv, the clock tree hook's input, and the other columns were written by scripts/skew_schedule.tcl from $::env(TXNC_ODB) at the slow corner with $parasitics"
   dict for {name measured} $pins {
     set routed [format %.1f [dict get $measured routed]]
     foreach key [lsort [dict keys [dict get $rows $name]]] {
