@@ -27,6 +27,8 @@ Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow
        (flow)    full sign-off        (extr.)   (extr.)      (FF)
 008    22fd9d0   synthesis to GDS,    +17.6     0            +11.8      0         0, 0    135,262    18,737 cells
        (flow)    full sign-off        (extr.)   (extr.)      (FF)
+009    2d3afad   clean clone to GDS,  +22.3     0            +11.9      0         0, 0    135,396    18,783 cells
+       (flow)    full sign-off        (extr.)   (extr.)      (FF)
 =====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -45,8 +47,12 @@ flow of commit ee13972 from the clock tree on.
 Run 008 is rebuilt from synthesis with the RTL of commit f3972e7 and the
 flow of commit 22fd9d0 (008_closure.rst).
 
+Run 009 is the release build: a clean clone, with the RTL of commit
+f3972e7 and the flow of commit 2d3afad, the third clock tree
+(009_closure.rst). Its synthesized netlist and placement equal run 008's.
+
 The skew schedule (skew_schedule.csv) has one row for each scheduled clock
 pin and group of paths that it serves: its planned offset, which the clock
-tree hook reads, and the routed offset and the setup slack as built and with
-the pin balanced, which scripts/skew_schedule.tcl wrote from the routed
-database of run 008.
+tree hook reads from constraints/skew_plan.csv, and the routed offset and the
+setup slack as built and with the pin balanced, which
+scripts/skew_schedule.tcl wrote from the routed database of run 009.

@@ -2,68 +2,71 @@
 Release 1.0 Record
 ====================
 
-Release 1.0 is the routed block of run 008: RTL of commit f3972e7, flow of
-commit 22fd9d0, pending list and recorded figures of commit c1af463. The
-block is not signed off.
+Release 1.0 is the routed block of run 009: RTL of commit f3972e7, flow of
+commit 2d3afad, built in a clean clone, with the pending list and recorded
+figures of commit e30406d. The block is not signed off: one check,
+electrical, misses on the signal slew of two nets.
+
+An earlier record of release 1.0 named the routed block of run 008, whose
+stages had been run one by one in the working checkout, and the tag v1.0
+stood on commit 9ffd2df. That did not meet the release's definition (one
+``make signoff`` from a clean clone), so the release was built again as run
+009 and the tag v1.0 was moved to the commit of this record.
 
 1 How it was built
 ==================
 
-The release was not built by one ``make signoff`` from a clean clone. The
-stages of run 008 were run one by one with ``make`` in the working checkout,
-each at the commit named in runs/008_closure.rst, and the flow files did not
-change after the stage that reads them ran. Synthesis ran in a separate work
-folder and its results were copied in; placement was restarted once after
-the clock pin change; the clock tree stage ran three times as the gate
-rules were fixed; the hold ECO's route was stopped (008_closure.rst,
-section 6) and the block was finished with ``make gds TXNC_ECO_REPAIR=0``.
-A clean-clone rebuild takes about four hours on this machine and did not fit
-in the session.
+A clean clone of the repository was made at commit 9ffd2df under
+/var/cache, with build/ a link to an empty folder beside it. The commands
+were:
+
+.. code-block:: text
+
+   make place THREADS=8                   # at 9ffd2df: 28 min 54 s
+   git pull                               # to 2d3afad: clock tree hooks, skew plan
+   make grt THREADS=8                     # clock tree 14 min 45 s, global route 15 min
+   make gds THREADS=6                     # detailed route 113 min; ECO route stopped
+   make gds THREADS=8 TXNC_ECO_REPAIR=0   # final stage and GDS, 11 min 32 s
+   git pull                               # to 79bb6cf: pending list emptied
+   signoff run signoff/txnc.toml --record -j 12
+   git pull                               # to e30406d: recorded figures, pending row
+   make signoff THREADS=12
+   make handoff THREADS=4
+
+The commits pulled after ``make place`` change no file that synthesis or
+placement reads, and the clone's synthesized netlist and placed database
+have the same checksums as those of run 008. The hold ECO's route was
+stopped in its second pass for the session's time, and the final stage was
+run again with the ECO's repair off (009_closure.rst, section 2); that step
+is the one departure from a single ``make signoff``.
 
 2 Sign-off
 ==========
 
-``signoff run signoff/txnc.toml --record -j 12`` on commit 21468bb gave
-``SIGNOFF FAIL`` with 27 checks passed and clocks failed
-(008_signoff_summary.txt). With the misses listed in signoff/pending
-(commit c1af463), ``signoff run signoff/txnc.toml -j 12`` (the record check
-comparing against runs/signoff.csv) gave:
+``signoff run signoff/txnc.toml --record -j 12`` gave ``SIGNOFF FAIL`` with
+26 checks passed and electrical failed (009_signoff_summary.txt). With that
+miss listed in signoff/pending (commit e30406d), ``make signoff THREADS=12``
+in the clone gave:
 
-``SIGNOFF OPEN txnc (not signed off): 28 passed; open: clocks`` in 33 min,
-with the record check passing 16 of 16 figures against runs/signoff.csv
-(excerpt in RELEASE_1.0_signoff.txt). Every failing item stands under a
-pending row.
+``SIGNOFF OPEN txnc (not signed off): 27 passed; open: electrical`` in 36.5 min, with the
+record check passing 16 of 16 figures against runs/signoff.csv, and the
+project's routed check, skew schedule, scan shift simulation and four-state
+check passing beside it (5 of 5 steps; excerpt in RELEASE_1.0_signoff.txt).
+``make handoff THREADS=4`` rebuilt the views from this block; its read-back
+check failed on one item, as in run 008: 29 of 124 model figures lie more
+than 5 ps from flat timing, all early clock-to-output (up to 9.6 ps at the
+fast corner), because write_timing_model writes one value per arc.
 
 ``--release`` was not run, because the block is not signed off.
 
 3 Open rows
 ===========
 
-The open rows and their figures are given in the following table.
+The open row and its figure are given in the following table.
 
 ==========================  =====================================================
-Row                         Figure (run 008)
+Row                         Figure (run 009)
 ==========================  =====================================================
-txnc:clocks:port_skew/*     67.3 ps at SS against 47.1 ps, 2 of 16 clk_core port
-                            registers
-txnc:clocks:slew/*          100.4 ps at TT against 60 ps, 17 of 16,675 clock pins
-clock_insertion             360.4 ps against 350 ps
-clock_skew                  84.3 ps against 80 ps
+txnc:electrical:slew/*      332.2 ps at SS (2 pins) and 325.7 ps at FF (14 pins)
+                            against 320 ps, on two signal nets
 ==========================  =====================================================
-
-4 Project checks
-================
-
-scripts/check_routed.tcl failed on the rows above and passed the rest;
-scripts/skew_schedule.tcl passed; scripts/scan_shift.sh and
-scripts/x_check.sh netlist passed. Their spoiled inputs failed.
-
-5 Hand-off views
-================
-
-``make handoff`` built the GDS, LEF, netlist with scan, SPEF at SS and FF,
-one Liberty model per corner, the standalone constraints of each mode and
-corner and the skew schedule into build/handoff (16 min 35 s). Its
-read-back check passed the pins, the models' pins and the constraints, and
-failed on the models' early clock-to-output, which equals the late one and
-reads up to 21 ps later than flat timing (runs/008_handoff.rst).

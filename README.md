@@ -11,54 +11,55 @@ use 32-bit APB, and a 264-bit fronthaul bus passes through from west to east.
 The block is implemented flat in ASAP7 at 1.0625 GHz with seven kit SRAM
 macros.
 
-![Routed block of run 008: standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py)](runs/routed.png)
+![Routed block of run 009: standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py)](runs/routed.png)
 
-**Status: not signed off. Release 1.0 is the routed block of run 008.**
-Run 008 (RTL f3972e7, flow 22fd9d0) was rebuilt from synthesis to GDS and
-went through one full `signoff run signoff/txnc.toml --record`, which ended
-in `SIGNOFF FAIL` with 27 checks passed and only clocks failed: two clk_core
-port registers lie 67.3 ps after the mean against 47.1 ps, and 17 clock pins
-have a slew up to 100.4 ps against 60 ps. Setup and hold are met in both
-modes at SS, TT and FF (setup +17.6 ps at SS, hold +11.8 ps at FF), and rtl,
-routing, layout rules, LVS, IR drop, power, the netlist checks, mutants and
-coverage pass. The project's own routed check misses two clock targets: the
-clk_core insertion delay is 360.4 ps against 350 ps, and the skew among
-registers 84.3 ps against 80 ps (run 007: 419.5 and 80.9 ps). These four
-misses stand in signoff/pending with their cause. The release run with
-that list (commit c1af463) gave `SIGNOFF OPEN`: 28 checks passed, clocks
-open, and the record check within its bars (runs/RELEASE_1.0.rst).
+**Status: not signed off. Release 1.0 is the routed block of run 009,
+built from a clean clone.** Run 009 (RTL f3972e7, flow 2d3afad) went through
+one full `signoff run signoff/txnc.toml --record -j 12`, which ended in
+`SIGNOFF FAIL` with 26 checks passed and only electrical failed: two signal
+nets have a slew of up to 332.2 ps at SS and 325.7 ps at FF against 320 ps
+(2 pins over at SS, 14 at FF). That miss stands in signoff/pending with its
+cause. Everything else passes: setup and hold in both modes at SS, TT and
+FF (setup +22.3 ps at SS, hold +11.9 ps at FF), clocks (clock-pin slew and
+port-register window, which run 008 missed), rtl, routing, layout rules,
+LVS, IR drop, power, the netlist checks, mutants and coverage. The third
+clock tree meets the project's clock targets on the routed block: clk_core
+insertion delay 304.7 ps (limit 350) and skew 34.0 ps (limit 80), against
+360.4 and 84.3 ps in run 008. The release run, `make signoff THREADS=12` in that clone, gave `SIGNOFF OPEN`: 27 checks passed, electrical open, the record check within its bars, and the project's five steps passed (runs/RELEASE_1.0.rst, tag v1.0).
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Run 008 has the
-RTL of commit f3972e7 and the flow of commit 22fd9d0; its record is
-runs/008_closure.rst, and runs/README.rst lists every run.
+Each figure names the commit and the run that produced it. Run 009 has the
+RTL of commit f3972e7 and the flow of commit 2d3afad, built in a clean
+clone; its record is runs/009_closure.rst, and runs/README.rst lists every
+run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock, routed | no setup or hold violation, both modes, SS to FF | setup +17.6 ps at SS; hold +11.8 ps at FF, +50.2 ps at SS | 22fd9d0, run 008 |
-| Throughput | at least 265.6 MS/s (`bench_msps`) | 265.62 MS/s | 22fd9d0, run 008 |
-| Testbench | every run passes, under 40 s | 12 runs, 18 of 18 items | 22fd9d0, run 008 |
-| Gate-level runs | the bench on the synthesized and final netlists | 24 of 24 | 22fd9d0, run 008 |
-| Equivalence, RTL check | final netlist against the synthesized netlist and the RTL | equiv 6 of 6, rtl 7 of 7 (4 of 52,352 points on 20,000 random cycles) | 22fd9d0, run 008 |
-| Coverage | 90% of lines and branches | 7 of 7 items | 22fd9d0, run 008 |
-| Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items | 22fd9d0, run 008 |
-| Size | about 50,000 placed instances (plan); at most 1.5 times 100,000 synthesized cells (limit) | 130,887 synthesized cells, 135,262 instances routed | 22fd9d0, run 008 |
-| Outline | 1.4:1, long side east-west, 52% start utilization; die 43,700 to 45,500 um2 | die 249.86 x 178.47 um (1.400:1, 44,592 um2), 52.0% at the start, 56.5% routed | 22fd9d0, run 008 |
-| SLVT share | at most 35% of instances | 24.22% routed | 22fd9d0, run 008 |
-| clk_core insertion delay | at most 350 ps with offsets | 360.4 ps routed (late arrival), mean 265.6 ps (miss) | 22fd9d0, run 008 |
-| clk_core skew | 80 ps without offsets | 84.3 ps routed (miss); 49.5 ps after the tree | 22fd9d0, run 008 |
-| Skew schedule | offsets within 15 ps of plan and 150 ps either way | 4 of 4 within 9.7 ps (runs/skew_schedule.csv) | 22fd9d0, run 008 |
-| Hold buffers | under 8% of standard-cell area | 2.53% routed (6,561 buffers) | 22fd9d0, run 008 |
-| Routing | M2 to M7, no router marker | 0 markers | 22fd9d0, run 008 |
-| Layout rules | clean deck | pass (90 of 450 windows, as the command draws them) | 22fd9d0, run 008 |
-| LVS | layout matches netlist | pass | 22fd9d0, run 008 |
-| Clock-pin slew | at most 60 ps at TT | 100.4 ps, 17 of 16,675 pins over (miss) | 22fd9d0, run 008 |
-| Port-register skew | clk_core port registers within 5% of the period of the mean | 67.3 ps at SS against 47.1 ps, 2 of 16 over (miss) | 22fd9d0, run 008 |
-| Static IR drop | within 3% per rail, feed points 50 um apart on M9 | 2.82% VDD, 2.33% VSS | 22fd9d0, run 008 |
-| Power | on the workload, typical corner | 102.2 mW | 22fd9d0, run 008 |
-| Scan | 12 chains, shift simulation passes | pass on the routed netlist (16,595 flops, 12 chains) | 22fd9d0, run 008 |
-| Four-state check | no control output unknown after reset | pass on the routed netlist | 22fd9d0, run 008 |
+| Clock, routed | no setup or hold violation, both modes, SS to FF | setup +22.3 ps at SS; hold +11.9 ps at FF | 2d3afad, run 009 |
+| Throughput | at least 265.6 MS/s (`bench_msps`) | 265.625 MS/s | 2d3afad, run 009 |
+| Testbench | every run passes, under 40 s | 18 of 18 items | 2d3afad, run 009 |
+| Gate-level runs | the bench on the synthesized and final netlists | 24 of 24 | 2d3afad, run 009 |
+| Equivalence, RTL check | final netlist against the synthesized netlist and the RTL | equiv 6 of 6, rtl 7 of 7 | 2d3afad, run 009 |
+| Coverage | 90% of lines and branches | 7 of 7 items | 2d3afad, run 009 |
+| Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items | 2d3afad, run 009 |
+| Size | about 50,000 placed instances (plan); at most 1.5 times 100,000 synthesized cells (limit) | 130,880 synthesized cells, 135,396 instances routed | 2d3afad, run 009 |
+| Outline | 1.4:1, long side east-west, 52% start utilization; die 43,700 to 45,500 um2 | die 249.86 x 178.47 um (1.400:1, 44,592 um2), 52.0% at the start, 56.6% routed | 2d3afad, run 009 |
+| SLVT share | at most 35% of instances | 24.51% routed | 2d3afad, run 009 |
+| clk_core insertion delay | at most 350 ps with offsets | 304.7 ps routed (late arrival), mean 261.4 ps | 2d3afad, run 009 |
+| clk_core skew | 80 ps without offsets | 34.0 ps routed; 28.7 ps after the tree | 2d3afad, run 009 |
+| Skew schedule | offsets within 15 ps of plan and 150 ps either way | 4 of 4 within 5.5 ps (runs/skew_schedule.csv) | 2d3afad, run 009 |
+| Hold buffers | under 8% of standard-cell area | 2.34% routed (6,084 buffers) | 2d3afad, run 009 |
+| Routing | M2 to M7, no router marker | 0 markers | 2d3afad, run 009 |
+| Layout rules | clean deck | pass (90 of 450 windows, as the command draws them) | 2d3afad, run 009 |
+| LVS | layout matches netlist | pass | 2d3afad, run 009 |
+| Clock-pin slew | at most 60 ps at TT | pass (clocks 28 of 28) | 2d3afad, run 009 |
+| Port-register skew | clk_core port registers within 5% of the period of the mean | pass | 2d3afad, run 009 |
+| Signal slew | at most 320 ps | 332.2 ps at SS, 2 pins; 325.7 ps at FF, 14 pins (miss) | 2d3afad, run 009 |
+| Static IR drop | within 3% per rail, feed points 50 um apart on M9 | pass (2 of 2; per-rail figures not read in this run; run 008: 2.82% VDD, 2.33% VSS) | 2d3afad, run 009 |
+| Power | on the workload, typical corner | 105.1 mW | 2d3afad, run 009 |
+| Scan | 12 chains, shift simulation passes | pass on the routed netlist | 2d3afad, run 009 |
+| Four-state check | no control output unknown after reset | pass on the routed netlist | 2d3afad, run 009 |
 | CI time | about 20 minutes | 19 min 21 s in a fresh clone with an empty HOME | a5629cb tree with the CI change of 5554394 |
 
 ## Closed and open
@@ -75,39 +76,31 @@ Closed:
 - Constraints for `func` and `shift`, and the flow from RTL to GDS with the
   project's floorplan, macro, pin, power-grid, scan, clock-tree and routing
   scripts.
-- The rtl check: synthesis keeps one RTL word to a flop name
-  (runs/008_rtl_names.txt).
-- The router marker of runs 004 to 007: the stacked output banks now have a
-  4 um channel, and run 008 routed with no marker.
-- Setup and hold in both modes at every corner, the sign-off checks listed
-  in runs/008_signoff_summary.txt, the per-pin skew schedule, hold buffers
-  and SLVT share.
+- The clk_core tree: insertion delay, skew, skew schedule, clock-pin slew
+  and port-register window, after three attempts (runs 007, 008 and 009;
+  the causes of the last are in runs/009_closure.rst, section 1).
+- The rtl check (runs/008_rtl_names.txt) and the router marker at the
+  stacked output banks (no marker since run 008).
+- Setup and hold in both modes at every corner, hold buffers and SLVT share.
+- Release build from a clean clone (runs/RELEASE_1.0.rst).
 - CI within about 20 minutes (the flow stops at global placement).
 
 Open (signoff/pending lists each with its figure):
 
-- clocks: two clk_core port registers 67.3 ps after the mean against
-  47.1 ps, and 17 clock pins with a slew up to 100.4 ps against 60 ps at TT
-  (run 007: 0 over); the slew misses were not yet traced to their nets.
-- clk_core insertion delay 360.4 ps against 350 ps, and skew 84.3 ps
-  against 80 ps, on the routed block of run 008. After the tree they were
-  336.4 and 49.5 ps with placement estimates; routing widened the spread,
-  most at the tree of one engine-gate copy that spans 44 ps of wire in one
-  net (runs/008_closure.rst, section 3). Two attempts (runs 007 and 008)
-  have been made; the next is to buffer that tree's levels and to drop the
-  scheduled offsets, which no longer decide timing.
-- The hold ECO (flow/eco.tcl) did not finish on the full block: its repair
-  took 2 buffers, but its route stopped with DRT-1231 on an untouched scan
-  enable net, and the second round was stopped after 10 minutes of its
-  first pass. The block was finished from the database before the ECO,
-  with the ECO's check only (TXNC_ECO_REPAIR=0). Sign-off hold at FF needs
-  no repair (+11.8 ps).
+- electrical: the signal slew of two nets, 332.2 ps at SS on
+  u_core_regs/_0913_ (an OAI22x1 driving 30 um) and 325.7 ps at FF on
+  u_coef/net7712 (a BUFx24 with 93 loads), against 320 ps. The flow's
+  slew repair works from its own estimate with a 10% margin; a repair on
+  the routed block needs a routed ECO, which was not run.
+- The hold ECO (flow/eco.tcl) has still not completed on the full block.
+  In run 009 its repair added 1 buffer for a -1.4 ps shift path at FF
+  against the flow's constraints; its route passed pin access but took
+  24 min for its first pass with 554 violations around the change, and was
+  stopped. The block was finished from the database before the ECO
+  (TXNC_ECO_REPAIR=0). Sign-off hold at FF needs no repair (+11.9 ps).
 - The hand-off models' early clock-to-output equals the late one, up to
-  21 ps later than flat timing, so the top must time output hold flat
-  (runs/008_handoff.rst); every other view passed its read-back check.
-- Release 1.0 was not built from a clean clone: its figures come from the
-  stages of run 008 run one by one in the working checkout at the commits
-  named above (runs/RELEASE_1.0.rst).
+  9.6 ps later than flat timing in run 009 (29 of 124 figures over 5 ps), because write_timing_model
+  writes one value per arc, so the top must time output hold flat.
 - The size is 2.7 times the plan's 50,000 instances; the planned size was
   corrected with the function kept (run 001).
 
@@ -137,16 +130,17 @@ make.
 ## Commands
 
 The commands are listed in the following table, with their time and memory
-on this machine (15 cores, 47 GB) in run 008.
+on this machine (15 cores, 47 GB) in run 009.
 
 | Command | What it does | Time, memory |
 |---|---|---|
-| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 19 min, 9 GB |
+| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 19 min, 9 GB (measured at 5554394) |
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail) and `signoff run --early` on the legalized global placement | as above |
-| `make place` | synthesis, floorplan and placement into build/flow | 24 min at 8 threads, 2 GB |
-| `make gds` | the clock tree, global and detailed routing, the hold ECO (flow/eco.tcl), the final report and GDS | clock tree 14 min, global route 16 min (8 threads); detailed route 100 min at 6 threads, 43.5 GB |
-| `make signoff` | GDS, then `signoff run signoff/txnc.toml` and the project's routed checks, skew schedule, scan shift simulation and four-state check on the netlist | sign-off run 29 min at -j 12 |
-| `make handoff` | GDS, LEF, a Liberty model per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check | 16.5 min at 2 threads |
+| `make place THREADS=8` | synthesis, floorplan and placement into build/flow | 29 min, 2 GB |
+| `make grt THREADS=8` | the clock tree with its hooks, then global route and repair | clock tree 15 min, global route 15 min, 4.4 GB |
+| `make gds THREADS=6` | detailed route, the hold ECO (flow/eco.tcl), the final report and GDS | detailed route 113 min, 41.9 GB; final stage 12 min |
+| `make signoff THREADS=12` | `signoff run signoff/txnc.toml -j 12` beside the project's routed checks, skew schedule, scan shift simulation and four-state check | 36.5 min |
+| `make handoff` | GDS, LEF, a Liberty model per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check | about 25 min at 4 threads, beside make signoff |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
 committed. Without it, `make` builds into a plain `build/` folder.
