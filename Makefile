@@ -92,11 +92,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/grt_pre.tcl
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The hold ECO (flow/eco.tcl) runs on the stock fill step's copy of the
-# routed database, before the final report
+# The ECO (flow/eco.tcl) runs on the stock fill step's copy of the routed
+# database, before the final report: check, flavor swaps for slew and hold,
+# then buffer repair and its route only for a hold miss left after them
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl flow/eco.tcl flow/grt_pre.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check  TXNC_ECO_PHASE=check
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_swap   TXNC_ECO_PHASE=swap
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_repair TXNC_ECO_PHASE=repair
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route  TXNC_ECO_PHASE=route
 	$(ORFS) do-6_report elapsed
@@ -159,6 +161,18 @@ check-routed-bad: $(RESULTS)/6_final.odb
 	! TXNC_ODB=$< TXNC_SPEF=$(RESULTS)/6_final.spef TXNC_METRICS=$(LOGS)/2_1_floorplan.json \
 	  TXNC_OFFSETS=$(REPORTS)/skew_schedule_spoiled.csv \
 	  TXNC_SPOIL=tests/cases/routed_spoiled.tcl $(CHECK) scripts/check_routed.tcl
+
+# The ECO's swap phase must stop on a timer report that it cannot read. It
+# runs on a scratch copy of the ECO's inputs and leaves the block alone.
+ECO_BAD = $(WORK)/eco_bad
+.PHONY: eco-swap-bad
+eco-swap-bad: $(RESULTS)/6_final.odb
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/results/asap7/txnc/base
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_0_eco.spef $(ECO_BAD)/results/asap7/txnc/base/
+	! $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	  WORK_HOME=$(ECO_BAD) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_swap TXNC_ECO_PHASE=swap \
+	  TXNC_SPOIL=tests/cases/eco_slew_report_spoiled.tcl
 
 # Routed offset and served paths of each scheduled clock pin
 .PHONY: skew-schedule skew-schedule-bad

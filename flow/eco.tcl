@@ -1,16 +1,31 @@
 # ==============================================================================
-# eco.tcl : hold repair on the routed database
+# eco.tcl : slew and hold repair on the routed database
 # ==============================================================================
 
-# Run by 'make final' on the stock fill step's database, in three sessions
-# that TXNC_ECO_PHASE names (check, repair, route). One session that
+# Run by 'make final' on the stock fill step's database, in four sessions
+# that TXNC_ECO_PHASE names (check, swap, repair, route). One session that
 # extracted, repaired and routed ran out of the machine's 47 GB on the run
 # 006 database, and the detailed router alone peaks at 43 GB on this block.
 #
-# Hold below TXNC_ECO_HOLD_MARGIN (ps) at either corner is repaired unless
-# TXNC_ECO_REPAIR is 0. The result replaces 6_1_fill.odb, whose constraints
-# stay 6_1_fill.sdc, only when the route ends clean. The database before
-# the change is kept as 6_1_fill_pre_eco.odb.
+# check  extracts the routed block and reports hold at each corner and every
+#        pin over its slew limit.
+# swap   changes the threshold-voltage flavor of cells (R, L, SL), which in
+#        this kit share one footprint, pins and wiring: a slow driver of a
+#        net over its slew limit becomes faster, loads of such a net take
+#        the flavor with the least input capacitance, and fast cells on a
+#        path below the hold margin become slower. No wire changes, so the
+#        database needs no routing, only a new GDS. Writes 6_1_fill.odb when
+#        a cell changed, and keeps the one before as 6_1_fill_pre_swap.odb.
+# repair, route
+#        hold below TXNC_ECO_REPAIR_BELOW (ps, default 0) after the swaps
+#        is repaired by buffers up to TXNC_ECO_HOLD_MARGIN, with an
+#        incremental route, unless TXNC_ECO_REPAIR is 0. The detailed
+#        router still works the whole die in each pass (24 minutes a pass
+#        on this block in run 009), so buffers are kept for real misses
+#        and the swaps serve the margin.
+#        The result replaces 6_1_fill.odb, whose constraints stay
+#        6_1_fill.sdc, only when the route ends clean. The database before
+#        it is kept as 6_1_fill_pre_eco.odb.
 
 set phase    $::env(TXNC_ECO_PHASE)
 set results  $::env(RESULTS_DIR)
@@ -20,10 +35,10 @@ set repaired $results/6_0_eco_repair.odb
 set flow_dir [file dirname [file normalize [info script]]]
 set started  [clock seconds]
 
-if {$phase ni {check repair route}} {
+if {$phase ni {check swap repair route}} {
   error "eco: unknown phase $phase"
 }
-if {$phase ne "check" && ![file exists $todo]} {
+if {$phase in {repair route} && ![file exists $todo]} {
   puts "eco: $phase skipped, no hold repair needed"
   exit
 }
@@ -83,23 +98,15 @@ proc pin_nets {block} {
 # Check
 # ------------------------------------------------------------------------------
 
-if {$phase eq "check"} {
-  file delete -force $todo $repaired $results/6_1_fill_pre_eco.odb
-  set margin_ps 5.0
-  if {[info exists ::env(TXNC_ECO_HOLD_MARGIN)]} {
-    set margin_ps $::env(TXNC_ECO_HOLD_MARGIN)
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
   }
-  set repair 1
-  if {[info exists ::env(TXNC_ECO_REPAIR)]} {
-    set repair [expr {$::env(TXNC_ECO_REPAIR) eq "1"}]
-  }
+  return $default
+}
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  file delete $::env(DESIGN_NAME).totCap
-  read_parasitics $spef
-
+# Worst hold path at each corner, printed, and the worst over both
+proc hold_by_corner {} {
   foreach corner [sta::scenes] {
     set path [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0]
     if {$path eq ""} {
@@ -108,19 +115,304 @@ if {$phase eq "check"} {
     puts [format "eco: hold at %-5s %7.1f ps, %s" $corner \
       [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
-  set slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-  puts [format "eco: worst hold slack %.1f ps on the extracted routed design, margin %.1f ps" \
-    $slack $margin_ps]
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+# Pins whose slew lies within margin_ps of their limit or over it, at any
+# corner, as a list of {pin limit slew}, read from the timer's own report.
+# A line that does not parse stops the phase.
+proc slew_pins {margin_ps} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 2000 -digits 3
+  set text [sta::redirect_string_end]
+  set found {}
+  set rows 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] ||
+        [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} \
+          $line -> pin limit slew slack state]} {
+      error "eco: unparsed line in the slew report: $line"
+    }
+    incr rows
+    if {$slack < $margin_ps} {
+      lappend found [list $pin $limit $slew]
+    }
+  }
+  if {$rows == 0} {
+    error "eco: the slew report lists no pin"
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+
+if {$phase eq "check"} {
+  file delete -force $todo $repaired $results/6_1_fill_pre_eco.odb $results/6_1_fill_pre_swap.odb
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  read_parasitics $spef
+
+  set slack [hold_by_corner]
+  puts [format "eco: worst hold slack %.1f ps on the extracted routed design" $slack]
   report_checks -path_delay min -group_path_count 10 -format end
   report_worst_slack -max -digits 1
+  set over [slew_pins 0.0]
+  puts "eco: [llength $over] pins over their slew limit"
+  foreach item $over {
+    puts [format "eco: slew %s %.1f ps, limit %.1f ps" {*}[lrange $item 0 0] \
+      [lindex $item 2] [lindex $item 1]]
+  }
+}
 
-  if {$slack >= $margin_ps} {
-    puts "eco: no hold repair needed, database unchanged"
+# ------------------------------------------------------------------------------
+# Flavor swaps for slew and hold
+# ------------------------------------------------------------------------------
+
+# The kit's three flavors of one cell share footprint, pins and wiring;
+# only the implant layers differ. Faster first.
+set ::eco_flavors {SL L R}
+
+proc flavor_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]} {
+    return [list $stem $flavor]
+  }
+  return {}
+}
+
+# Combinational cells and buffers only: registers, clock gates, the clock
+# tree, tap and fill cells and macros keep their masters
+proc swappable {inst} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [$db_inst getMaster]
+  if {[$master isBlock] || [$db_inst isDoNotTouch]} {
+    return 0
+  }
+  set name [$master getName]
+  if {[flavor_of $name] eq "" ||
+      [regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $name]} {
+    return 0
+  }
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc swap_to {inst flavor} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  lassign [flavor_of [$master getName]] stem
+  replace_cell $inst ${stem}$flavor
+}
+
+proc flavor_now {inst} {
+  lindex [flavor_of [[[sta::sta_to_db_inst $inst] getMaster] getName]] 1
+}
+
+# Largest slew on any pin of a net, over both corners, in ps
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Setup slack of the worst path through any output of a cell, in ps
+proc setup_through {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set path [lindex [find_timing_paths -through $pin -path_delay max] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+if {$phase eq "swap"} {
+  set margin_ps      [eco_setting TXNC_ECO_HOLD_MARGIN 5.0]
+  set slew_margin_ps [eco_setting TXNC_ECO_SLEW_MARGIN 2.0]
+  set setup_min_ps   [eco_setting TXNC_ECO_SWAP_SETUP_MIN 20.0]
+  set repair_below   [eco_setting TXNC_ECO_REPAIR_BELOW 0.0]
+  set repair         [expr {[eco_setting TXNC_ECO_REPAIR 1] eq "1"}]
+  file delete -force $todo $repaired
+
+  read_parasitics $spef
+  # A damaged timer report, to show that the phase fails
+  if {[info exists ::env(TXNC_SPOIL)]} {
+    puts "eco: spoiled by $::env(TXNC_SPOIL)"
+    source $::env(TXNC_SPOIL)
+  }
+  set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_before  [hold_by_corner]
+  set changed {}
+
+  # Slew: a driver at its fastest flavor, then its loads at the flavor with
+  # the least input capacitance, each load only where the setup slack
+  # through it stays above the floor
+  set slew_limit 1e9
+  foreach item [slew_pins 1e9] {
+    set slew_limit [expr {min($slew_limit, [lindex $item 1])}]
+  }
+  set over [slew_pins $slew_margin_ps]
+  set nets {}
+  foreach item $over {
+    lassign $item name limit slew
+    set pin [get_pins $name]
+    dict set nets [get_full_name [get_nets -of_objects $pin]] $limit
+  }
+  puts "eco: [llength $over] pins on [dict size $nets] nets within $slew_margin_ps ps of their slew limit"
+  dict for {name limit} $nets {
+    set net [get_nets $name]
+    set target [expr {$limit - $slew_margin_ps}]
+    set start [net_slew $net]
+    set driver ""
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      set driver [get_cells -of_objects $pin]
+    }
+    if {$driver ne "" && [swappable $driver]} {
+      set best [flavor_now $driver]
+      set best_slew $start
+      foreach flavor $::eco_flavors {
+        swap_to $driver $flavor
+        set slew [net_slew $net]
+        if {$slew < $best_slew - 0.05} {
+          set best $flavor
+          set best_slew $slew
+        }
+      }
+      swap_to $driver $best
+      if {$best_slew < $start - 0.05} {
+        dict set changed [get_full_name $driver] $best
+        puts [format "eco: slew %s driver %s to %s: %.1f to %.1f ps" $name \
+          [get_full_name $driver] $best $start $best_slew]
+      }
+    }
+    if {[net_slew $net] > $target} {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set load [get_cells -of_objects $pin]
+        if {![swappable $load] || [flavor_now $load] eq "R"} {
+          continue
+        }
+        set was [flavor_now $load]
+        swap_to $load R
+        if {[setup_through $load] < $setup_min_ps} {
+          swap_to $load $was
+        } else {
+          dict set changed [get_full_name $load] R
+        }
+      }
+      puts [format "eco: slew %s loads to R where setup allows: %.1f ps" $name [net_slew $net]]
+    }
+    set final [net_slew $net]
+    puts [format "eco: slew %s %.1f to %.1f ps, limit %.1f ps%s" $name $start $final $limit \
+      [expr {$final > $target ? ", NOT REPAIRED" : ""}]]
+  }
+
+  # Hold: cells on a path below the margin one flavor slower, from the
+  # endpoint back, where setup through the cell stays above the floor and
+  # the slew of its output stays inside the margin. Cells that the slew
+  # step changed are left alone.
+  set tried {}
+  for {set round 1} {$round <= 20} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin_ps \
+      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      break
+    }
+    # Paths go stale once a cell changes: read them all first
+    set work {}
+    foreach end $ends {
+      set cells {}
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || $inst eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cells [linsert $cells 0 [get_full_name $inst]]
+      }
+      lappend work [get_full_name [get_property $end endpoint]] $cells
+    }
+    set moved 0
+    foreach {endpoint cells} $work {
+      foreach cell $cells {
+        set inst [get_cells $cell]
+        set name [get_full_name $inst]
+        if {[dict exists $changed $name] || [dict exists $tried $name] || ![swappable $inst]} {
+          continue
+        }
+        dict set tried $name 1
+        set was [flavor_now $inst]
+        set slower [lindex $::eco_flavors [expr {[lsearch $::eco_flavors $was] + 1}]]
+        if {$slower eq ""} {
+          continue
+        }
+        swap_to $inst $slower
+        set ok [expr {[setup_through $inst] >= $setup_min_ps}]
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+          set net [get_nets -of_objects $pin]
+          if {$net ne "" && [net_slew $net] > $slew_limit - $slew_margin_ps} {
+            set ok 0
+          }
+        }
+        if {!$ok} {
+          swap_to $inst $was
+          continue
+        }
+        dict set changed $name $slower
+        incr moved
+        puts [format "eco: hold %s %s from %s to %s" $endpoint $name $was $slower]
+        break
+      }
+    }
+    if {$moved == 0} {
+      break
+    }
+  }
+
+  set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_after  [hold_by_corner]
+  set still [slew_pins 0.0]
+  puts [format "eco: swap changed %d cells; setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d pins over their slew limit" \
+    [dict size $changed] $setup_before $setup_after $hold_before $hold_after [llength $still]]
+  if {$setup_after < min($setup_before, 0.0)} {
+    error "eco: the swaps left setup at $setup_after ps"
+  }
+
+  if {[dict size $changed] > 0} {
+    check_placement -verbose
+    exec cp $results/6_1_fill.odb $results/6_1_fill_pre_swap.odb
+    write_db $results/6_1_fill.odb
+    puts "eco: 6_1_fill.odb written with [dict size $changed] cells swapped, no wire changed"
+  } else {
+    puts "eco: no cell swapped, database unchanged"
+  }
+
+  if {$hold_after >= $margin_ps} {
+    puts "eco: no hold repair needed"
+  } elseif {$hold_after >= $repair_below} {
+    puts [format "eco: hold %.1f ps is below the margin of %.1f ps and at or above %.1f ps (TXNC_ECO_REPAIR_BELOW): no buffer repair, whose detailed route works the whole die" \
+      $hold_after $margin_ps $repair_below]
   } elseif {!$repair} {
-    puts "eco: hold slack below the margin, repair is off (TXNC_ECO_REPAIR=0), database unchanged"
+    puts "eco: hold slack below the margin, buffer repair is off (TXNC_ECO_REPAIR=0)"
   } else {
     set file [open $todo w]
-    puts $file [list slack $slack margin $margin_ps]
+    puts $file [list slack $hold_after margin $margin_ps]
     close $file
     puts "eco: hold repair needed"
   }

@@ -32,7 +32,7 @@ run_step signoff signoff run signoff/txnc.toml -j "$threads" &
 signoff_pid=$!
 
 # Measures that the command leaves to the project
-run_step routed     make check-routed check-routed-bad THREADS=4
+run_step routed     make check-routed check-routed-bad eco-swap-bad THREADS=4
 run_step schedule   make skew-schedule skew-schedule-bad THREADS=4
 run_step scan_shift bash scripts/scan_shift.sh
 run_step x_netlist  bash scripts/x_check.sh netlist
