@@ -84,6 +84,11 @@ PF-3   medium    The clock tree of run 008 missed its        Far taps are fed th
                  a root leaf that also fed the engine gate,  (commit b754c82).                           (runs/009_closure.rst)
                  a gated tree centred on a basis bank, and
                  two leaves over 150 um).
+PF-4   medium    Two signal nets of run 009 exceeded the     The routed ECO swaps cell flavors (same     signoff electrical on
+                 320 ps slew limit once extracted (332.2 ps  footprint, no wire change): the OAI22x1 to  the routed database
+                 at SS on an RVT OAI22x1 over 30 um, 325.7   SLVT, the BUFx24's loads to RVT where       of run 010
+                 ps at FF on a BUFx24 with 93 loads), while  setup allows (commit 21093e0).              (runs/010_eco.rst)
+                 the flow's estimate passed them.
 =====  ========  ==========================================  ==========================================  ===========================
 
 3 Smaller corrections

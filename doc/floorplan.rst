@@ -299,11 +299,24 @@ the reference register, and in run 006 the routed hold slack of scan_in[6]
 came out 22 ps below the estimate at global route.
 
 After detailed routing, flow/eco.tcl extracts the routed design and times
-hold at both corners against the flow's constraints. Where hold is below
-5 ps at either corner, it takes out the fillers, inserts hold buffers,
-legalizes only the new and resized cells, strips the wires of the touched
-nets, closes an incremental global route and routes again. It runs in three
-sessions (check, repair, route), because a single session ran out of the
-machine's 47 GB in a trial on the run 006 database. In run 007 a repair
-without the incremental global route made the detailed router work the
-whole die in every pass, and was stopped.
+it at both corners against the flow's constraints, in four sessions
+(check, swap, repair, route), because a single session ran out of the
+machine's 47 GB in a trial on the run 006 database.
+
+- The swap phase changes only the threshold-voltage flavor of cells, which
+  in this kit share footprint, pins and wiring, so no wire changes. A net
+  with a pin within 2 ps of its slew limit gets the driver flavor that
+  gives the least slew and, if that is not enough, loads in RVT (least
+  input capacitance) wherever setup through the load keeps 20 ps. A path
+  below the hold margin of 5 ps gets its fast cells one flavor slower,
+  from the endpoint back, under the same setup floor.
+- Hold still below 0 ps after the swaps is repaired by buffers: the phase
+  takes out the fillers, inserts hold buffers, legalizes only the new and
+  resized cells, strips the wires of the touched nets, closes an
+  incremental global route and routes again. The detailed router still
+  works the whole die in each pass (24 min a pass in run 009), so buffers
+  are kept for real misses.
+
+In run 010 the swaps repaired both signal-slew misses of run 009 and
+raised the flow's hold at the fast corner from -1.4 to +4.9 ps, with 48
+cells swapped in about two minutes.

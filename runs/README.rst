@@ -29,6 +29,9 @@ Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow
        (flow)    full sign-off        (extr.)   (extr.)      (FF)
 009    2d3afad   clean clone to GDS,  +22.3     0            +11.9      0         0, 0    135,396    18,783 cells
        (flow)    full sign-off        (extr.)   (extr.)      (FF)
+010    21093e0   final stage of 009   +22.3     0            +11.9      0         0, 0    135,396    18,783 cells
+       (ECO)     with the swap ECO,   (extr.)   (extr.)      (FF)
+                 SIGNOFF PASS
 =====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -50,6 +53,9 @@ flow of commit 22fd9d0 (008_closure.rst).
 Run 009 is the release build: a clean clone, with the RTL of commit
 f3972e7 and the flow of commit 2d3afad, the third clock tree
 (009_closure.rst). Its synthesized netlist and placement equal run 008's.
+
+Run 010 is run 009's routed database, with the final stage built again by
+the flavor-swap ECO of commit 21093e0 in the same clone (010_eco.rst).
 
 The skew schedule (skew_schedule.csv) has one row for each scheduled clock
 pin and group of paths that it serves: its planned offset, which the clock

@@ -13,53 +13,54 @@ macros.
 
 ![Routed block of run 009: standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py)](runs/routed.png)
 
-**Status: not signed off. Release 1.0 is the routed block of run 009,
-built from a clean clone.** Run 009 (RTL f3972e7, flow 2d3afad) went through
-one full `signoff run signoff/txnc.toml --record -j 12`, which ended in
-`SIGNOFF FAIL` with 26 checks passed and only electrical failed: two signal
-nets have a slew of up to 332.2 ps at SS and 325.7 ps at FF against 320 ps
-(2 pins over at SS, 14 at FF). That miss stands in signoff/pending with its
-cause. Everything else passes: setup and hold in both modes at SS, TT and
-FF (setup +22.3 ps at SS, hold +11.9 ps at FF), clocks (clock-pin slew and
-port-register window, which run 008 missed), rtl, routing, layout rules,
-LVS, IR drop, power, the netlist checks, mutants and coverage. The third
-clock tree meets the project's clock targets on the routed block: clk_core
-insertion delay 304.7 ps (limit 350) and skew 34.0 ps (limit 80), against
-360.4 and 84.3 ps in run 008. The release run, `make signoff THREADS=12` in that clone, gave `SIGNOFF OPEN`: 27 checks passed, electrical open, the record check within its bars, and the project's five steps passed (runs/RELEASE_1.0.rst, tag v1.0).
+**Status: signed off. Release 1.0 is the routed block of run 010, built
+from a clean clone.** Run 010 is run 009's routed database (RTL f3972e7,
+flow 2d3afad) with its final stage built again by the flavor-swap ECO of
+commit 21093e0, which repaired the signal slew of the two nets that run
+009 missed without changing a wire. A full
+`signoff run signoff/txnc.toml --record -j 12` on it gave `SIGNOFF PASS`
+(27 checks passed, the rest not applicable, 31 min 41 s), and the release
+run, `make signoff THREADS=12` in that clone, gave `SIGNOFF PASS` with 28 checks passed, the record check among them, and the project's five routed and netlist steps passed (35 min)
+(runs/RELEASE_1.0.rst, tag v1.0). The clk_core tree meets the project's
+clock targets on the routed block: insertion delay 304.7 ps (limit 350)
+and skew 34.0 ps (limit 80).
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Run 009 has the
 RTL of commit f3972e7 and the flow of commit 2d3afad, built in a clean
-clone; its record is runs/009_closure.rst, and runs/README.rst lists every
-run.
+clone (runs/009_closure.rst). Run 010 is the same routed database with the
+final stage of commit 21093e0, whose ECO swaps cell flavors; it changed no
+wire and no instance count, so the figures of the tree, routing and size
+are those of run 009, read again on run 010 where the table says so
+(runs/010_eco.rst). runs/README.rst lists every run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock, routed | no setup or hold violation, both modes, SS to FF | setup +22.3 ps at SS; hold +11.9 ps at FF | 2d3afad, run 009 |
-| Throughput | at least 265.6 MS/s (`bench_msps`) | 265.625 MS/s | 2d3afad, run 009 |
-| Testbench | every run passes, under 40 s | 18 of 18 items | 2d3afad, run 009 |
-| Gate-level runs | the bench on the synthesized and final netlists | 24 of 24 | 2d3afad, run 009 |
-| Equivalence, RTL check | final netlist against the synthesized netlist and the RTL | equiv 6 of 6, rtl 7 of 7 | 2d3afad, run 009 |
-| Coverage | 90% of lines and branches | 7 of 7 items | 2d3afad, run 009 |
-| Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items | 2d3afad, run 009 |
-| Size | about 50,000 placed instances (plan); at most 1.5 times 100,000 synthesized cells (limit) | 130,880 synthesized cells, 135,396 instances routed | 2d3afad, run 009 |
-| Outline | 1.4:1, long side east-west, 52% start utilization; die 43,700 to 45,500 um2 | die 249.86 x 178.47 um (1.400:1, 44,592 um2), 52.0% at the start, 56.6% routed | 2d3afad, run 009 |
-| SLVT share | at most 35% of instances | 24.51% routed | 2d3afad, run 009 |
-| clk_core insertion delay | at most 350 ps with offsets | 304.7 ps routed (late arrival), mean 261.4 ps | 2d3afad, run 009 |
-| clk_core skew | 80 ps without offsets | 34.0 ps routed; 28.7 ps after the tree | 2d3afad, run 009 |
-| Skew schedule | offsets within 15 ps of plan and 150 ps either way | 4 of 4 within 5.5 ps (runs/skew_schedule.csv) | 2d3afad, run 009 |
-| Hold buffers | under 8% of standard-cell area | 2.34% routed (6,084 buffers) | 2d3afad, run 009 |
-| Routing | M2 to M7, no router marker | 0 markers | 2d3afad, run 009 |
-| Layout rules | clean deck | pass (90 of 450 windows, as the command draws them) | 2d3afad, run 009 |
-| LVS | layout matches netlist | pass | 2d3afad, run 009 |
-| Clock-pin slew | at most 60 ps at TT | pass (clocks 28 of 28) | 2d3afad, run 009 |
-| Port-register skew | clk_core port registers within 5% of the period of the mean | pass | 2d3afad, run 009 |
-| Signal slew | at most 320 ps | 332.2 ps at SS, 2 pins; 325.7 ps at FF, 14 pins (miss) | 2d3afad, run 009 |
-| Static IR drop | within 3% per rail, feed points 50 um apart on M9 | pass (2 of 2; per-rail figures not read in this run; run 008: 2.82% VDD, 2.33% VSS) | 2d3afad, run 009 |
-| Power | on the workload, typical corner | 105.1 mW | 2d3afad, run 009 |
-| Scan | 12 chains, shift simulation passes | pass on the routed netlist | 2d3afad, run 009 |
-| Four-state check | no control output unknown after reset | pass on the routed netlist | 2d3afad, run 009 |
+| Clock, routed | no setup or hold violation, both modes, SS to FF | setup +22.3 ps at SS; hold +11.9 ps at FF | 21093e0, run 010 |
+| Throughput | at least 265.6 MS/s (`bench_msps`) | 265.625 MS/s | 21093e0, run 010 |
+| Testbench | every run passes, under 40 s | 18 of 18 items | 21093e0, run 010 |
+| Gate-level runs | the bench on the synthesized and final netlists | 24 of 24 | 21093e0, run 010 |
+| Equivalence, RTL check | final netlist against the synthesized netlist and the RTL | equiv 6 of 6, rtl 7 of 7 | 21093e0, run 010 |
+| Coverage | 90% of lines and branches | 7 of 7 items | 21093e0, run 010 |
+| Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items | 21093e0, run 010 |
+| Size | about 50,000 placed instances (plan); at most 1.5 times 100,000 synthesized cells (limit) | 130,880 synthesized cells, 135,396 instances routed | 21093e0, run 010 |
+| Outline | 1.4:1, long side east-west, 52% start utilization; die 43,700 to 45,500 um2 | die 249.86 x 178.47 um (1.400:1, 44,592 um2), 52.0% at the start, 56.6% routed | 21093e0, run 010 |
+| SLVT share | at most 35% of instances | 24.48% routed (33,145 of 135,396) | 21093e0, run 010 |
+| clk_core insertion delay | at most 350 ps with offsets | 304.7 ps routed (late arrival), mean 261.4 ps | 21093e0, run 010 |
+| clk_core skew | 80 ps without offsets | 34.0 ps routed; 28.7 ps after the tree (run 009) | 21093e0, run 010 |
+| Skew schedule | offsets within 15 ps of plan and 150 ps either way | 4 of 4 within 5.5 ps (runs/skew_schedule.csv) | 21093e0, run 010 |
+| Hold buffers | under 8% of standard-cell area | 2.34% routed (6,084 buffers) | 21093e0, run 010 |
+| Routing | M2 to M7, no router marker | 0 markers | 21093e0, run 010 |
+| Layout rules | clean deck | pass (as the command draws its windows) | 21093e0, run 010 |
+| LVS | layout matches netlist | pass | 21093e0, run 010 |
+| Clock-pin slew | at most 60 ps at TT | pass (clocks 28 of 28) | 21093e0, run 010 |
+| Port-register skew | clk_core port registers within 5% of the period of the mean | pass | 21093e0, run 010 |
+| Signal slew | at most 320 ps | pass (electrical 13 of 13); run 009 had 332.2 ps at SS and 325.7 ps at FF, repaired by the ECO | 21093e0, run 010 |
+| Static IR drop | within 3% per rail, feed points 50 um apart on M9 | 2.85% VDD, 2.35% VSS | 21093e0, run 010 |
+| Power | on the workload, typical corner | 105.1 mW | 21093e0, run 010 |
+| Scan | 12 chains, shift simulation passes | pass on the routed netlist | 21093e0, run 010 |
+| Four-state check | no control output unknown after reset | pass on the routed netlist | 21093e0, run 010 |
 | CI time | about 20 minutes | 19 min 21 s in a fresh clone with an empty HOME | a5629cb tree with the CI change of 5554394 |
 
 ## Closed and open
@@ -82,25 +83,25 @@ Closed:
 - The rtl check (runs/008_rtl_names.txt) and the router marker at the
   stacked output banks (no marker since run 008).
 - Setup and hold in both modes at every corner, hold buffers and SLVT share.
-- Release build from a clean clone (runs/RELEASE_1.0.rst).
+- Signal slew: the two nets that run 009 missed were repaired on the routed
+  database by flavor swaps, with no wire changed (runs/010_eco.rst).
+- A full sign-off run with `SIGNOFF PASS` (run 010), and the release build
+  from a clean clone (runs/RELEASE_1.0.rst).
 - CI within about 20 minutes (the flow stops at global placement).
 
-Open (signoff/pending lists each with its figure):
+Open (none of these is a sign-off check; signoff/pending is empty):
 
-- electrical: the signal slew of two nets, 332.2 ps at SS on
-  u_core_regs/_0913_ (an OAI22x1 driving 30 um) and 325.7 ps at FF on
-  u_coef/net7712 (a BUFx24 with 93 loads), against 320 ps. The flow's
-  slew repair works from its own estimate with a 10% margin; a repair on
-  the routed block needs a routed ECO, which was not run.
-- The hold ECO (flow/eco.tcl) has still not completed on the full block.
-  In run 009 its repair added 1 buffer for a -1.4 ps shift path at FF
-  against the flow's constraints; its route passed pin access but took
-  24 min for its first pass with 554 violations around the change, and was
-  stopped. The block was finished from the database before the ECO
-  (TXNC_ECO_REPAIR=0). Sign-off hold at FF needs no repair (+11.9 ps).
+- The ECO's buffer repair has still not completed on the full block. Its
+  detailed route works the whole die in each pass (24 min a pass, and 554
+  violations after the first, in run 009), so the flow now keeps buffers
+  for hold below 0 ps after the flavor swaps. In run 010 the swaps raised
+  the flow's hold at FF from -1.4 to +4.9 ps, 0.1 ps short of the ECO's
+  own 5 ps margin, on a scan input path whose cells are all RVT; no buffer
+  was added. Sign-off hold at FF is +11.9 ps.
 - The hand-off models' early clock-to-output equals the late one, up to
-  9.6 ps later than flat timing in run 009 (29 of 124 figures over 5 ps), because write_timing_model
-  writes one value per arc, so the top must time output hold flat.
+  9.6 ps later than flat timing (29 of 124 figures over 5 ps in run 009),
+  because write_timing_model writes one value per arc, so the top must
+  time output hold flat. Rebuilt from run 010, the read-back check fails on this item alone.
 - The size is 2.7 times the plan's 50,000 instances; the planned size was
   corrected with the function kept (run 001).
 
@@ -130,7 +131,7 @@ make.
 ## Commands
 
 The commands are listed in the following table, with their time and memory
-on this machine (15 cores, 47 GB) in run 009.
+on this machine (15 cores, 47 GB) in runs 009 and 010.
 
 | Command | What it does | Time, memory |
 |---|---|---|
@@ -138,9 +139,9 @@ on this machine (15 cores, 47 GB) in run 009.
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail) and `signoff run --early` on the legalized global placement | as above |
 | `make place THREADS=8` | synthesis, floorplan and placement into build/flow | 29 min, 2 GB |
 | `make grt THREADS=8` | the clock tree with its hooks, then global route and repair | clock tree 15 min, global route 15 min, 4.4 GB |
-| `make gds THREADS=6` | detailed route, the hold ECO (flow/eco.tcl), the final report and GDS | detailed route 113 min, 41.9 GB; final stage 12 min |
-| `make signoff THREADS=12` | `signoff run signoff/txnc.toml -j 12` beside the project's routed checks, skew schedule, scan shift simulation and four-state check | 36.5 min |
-| `make handoff` | GDS, LEF, a Liberty model per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check | about 25 min at 4 threads, beside make signoff |
+| `make gds THREADS=6` | detailed route, the ECO (flow/eco.tcl: flavor swaps for slew and hold, buffers only for a hold miss), the final report and GDS | detailed route 113 min, 41.9 GB; final stage with the ECO 14 min at 8 threads |
+| `make signoff THREADS=12` | `signoff run signoff/txnc.toml -j 12` beside the project's routed checks (with the ECO's spoiled report), skew schedule, scan shift simulation and four-state check | 35 min (run 010) |
+| `make handoff` | GDS, LEF, a Liberty model per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check | 19 min at 4 threads (run 010), before make signoff, which empties the sign-off parasitics it copies |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
 committed. Without it, `make` builds into a plain `build/` folder.
