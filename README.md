@@ -61,7 +61,7 @@ are those of run 009, read again on run 010 where the table says so
 | Power | on the workload, typical corner | 105.1 mW | 21093e0, run 010 |
 | Scan | 12 chains, shift simulation passes | pass on the routed netlist | 21093e0, run 010 |
 | Four-state check | no control output unknown after reset | pass on the routed netlist | 21093e0, run 010 |
-| CI time | about 20 minutes | 19 min 21 s in a fresh clone with an empty HOME | a5629cb tree with the CI change of 5554394 |
+| CI time | about 20 minutes | 22 min 18 s in a fresh clone with an empty HOME, beside a `--release` sign-off run at 4 cores (19 min 21 s alone at 5554394) | b302053, fresh-clone CI run |
 
 ## Closed and open
 
@@ -135,7 +135,7 @@ on this machine (15 cores, 47 GB) in runs 009 and 010.
 
 | Command | What it does | Time, memory |
 |---|---|---|
-| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 19 min, 9 GB (measured at 5554394) |
+| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 22 min beside a sign-off run (b302053), 19 min alone (5554394), 9 GB |
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail) and `signoff run --early` on the legalized global placement | as above |
 | `make place THREADS=8` | synthesis, floorplan and placement into build/flow | 29 min, 2 GB |
 | `make grt THREADS=8` | the clock tree with its hooks, then global route and repair | clock tree 15 min, global route 15 min, 4.4 GB |
