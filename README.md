@@ -21,7 +21,11 @@ commit 21093e0, which repaired the signal slew of the two nets that run
 `signoff run signoff/txnc.toml --record -j 12` on it gave `SIGNOFF PASS`
 (27 checks passed, the rest not applicable, 31 min 41 s), and the release
 run, `make signoff THREADS=12` in that clone, gave `SIGNOFF PASS` with 28 checks passed, the record check among them, and the project's five routed and netlist steps passed (35 min)
-(runs/RELEASE_1.0.rst, tag v1.0). The clk_core tree meets the project's
+(runs/RELEASE_1.0.rst, tag v1.0). The release bars
+(`signoff run signoff/txnc.toml --release`) were run too and fail one
+check, rtl: 2199 of 17,505 registers' next states differ from the RTL and
+163 RTL registers have no partner, where the two runs above passed rtl 7 of
+7; it is not yet diagnosed (runs/RELEASE_1.0.rst, section 2). The clk_core tree meets the project's
 clock targets on the routed block: insertion delay 304.7 ps (limit 350)
 and skew 34.0 ps (limit 80).
 
@@ -89,7 +93,16 @@ Closed:
   from a clean clone (runs/RELEASE_1.0.rst).
 - CI within about 20 minutes (the flow stops at global placement).
 
-Open (none of these is a sign-off check; signoff/pending is empty):
+Open (signoff/pending is empty):
+
+- rtl under the release bars: `signoff run signoff/txnc.toml --release`
+  failed it (4 of 6 items; 2199 of 17,505 registers' next states differ,
+  2 macro clock inputs, 163 RTL and 83 netlist registers without a
+  partner, names that differ by hierarchy), while the record run and
+  `make signoff` passed rtl 7 of 7. Not diagnosed; the last check of that
+  run (mutants) had not ended at landing.
+
+Open outside the sign-off command:
 
 - The ECO's buffer repair has still not completed on the full block. Its
   detailed route works the whole die in each pass (24 min a pass, and 554
