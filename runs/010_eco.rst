@@ -134,8 +134,8 @@ clock-to-output only (RELEASE_1.0.rst, section 2).
 =============
 
 - ``signoff run signoff/txnc.toml --release`` failed rtl (4 of 6 items),
-  which the two sign-off runs passed 7 of 7; not diagnosed, and its
-  mutants check had not ended at landing (RELEASE_1.0.rst, section 2).
+  which the two sign-off runs passed 7 of 7; not diagnosed; that run ended
+  SIGNOFF FAIL, 27 passed, rtl failed (RELEASE_1.0.rst, section 2).
 
 - The ECO's buffer repair and its route did not run: after the swaps the
   flow's hold at FF was +4.9 ps, above the 0 ps at which buffers start and

@@ -99,8 +99,8 @@ Open (signoff/pending is empty):
   failed it (4 of 6 items; 2199 of 17,505 registers' next states differ,
   2 macro clock inputs, 163 RTL and 83 netlist registers without a
   partner, names that differ by hierarchy), while the record run and
-  `make signoff` passed rtl 7 of 7. Not diagnosed; the last check of that
-  run (mutants) had not ended at landing.
+  `make signoff` passed rtl 7 of 7. Not diagnosed; that run ended `SIGNOFF FAIL`
+  with 27 checks passed and rtl failed (87 min 42 s).
 
 Open outside the sign-off command:
 
