@@ -13,8 +13,9 @@ macros.
 
 ![Routed block of run 009: standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py)](runs/routed.png)
 
-**Status: signed off. Release 1.0 is the routed block of run 010, built
-from a clean clone.** Run 010 is run 009's routed database (RTL f3972e7,
+**Status: signed off (`SIGNOFF PASS`), but not released clean: the
+release bars fail one check, rtl. Release 1.0 is the routed block of run
+010, built from a clean clone.** Run 010 is run 009's routed database (RTL f3972e7,
 flow 2d3afad) with its final stage built again by the flavor-swap ECO of
 commit 21093e0, which repaired the signal slew of the two nets that run
 009 missed without changing a wire. A full
