@@ -207,7 +207,10 @@ HANDOFF_SDC = $(ORFS) run RUN_SCRIPT=scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=h
 # corners loaded the fast model takes the slow clock-to-output. The models
 # read the implementation constraints with scan_en free and without
 # set_driving_cell, which write_timing_model would count into every arc of
-# a port. The parasitics are those that the sign-off run extracted.
+# a port. Each session also writes the early view of its corner, the model
+# with each clock-to-output table moved to the early arrival
+# (scripts/handoff_early_lib.py). The parasitics are those that the
+# sign-off run extracted.
 .PHONY: handoff signoff
 handoff: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)/model
@@ -224,10 +227,12 @@ handoff: $(RESULTS)/6_final.gds
 	$(call HANDOFF_SDC,constraints/flow.sdc,fast,$(HANDOFF)/txnc_fast.spef,$(HANDOFF)/model/txnc_model_fast.sdc,TXNC_DRIVE=0)
 	$(ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_slow TXNC_CORNER=slow \
 	  TXNC_ODB=$(RESULTS)/6_final.odb TXNC_SPEF=$(HANDOFF)/txnc_slow.spef TXNC_SDC=$(HANDOFF)/model/txnc_model_slow.sdc \
-	  TXNC_LIB=$(HANDOFF)/txnc_slow.lib TXNC_LEF=$(HANDOFF)/txnc.lef
+	  TXNC_LIB=$(HANDOFF)/txnc_slow.lib TXNC_EARLY_LIB=$(HANDOFF)/txnc_slow_early.lib TXNC_LEF=$(HANDOFF)/txnc.lef
 	$(ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_fast TXNC_CORNER=fast \
 	  TXNC_ODB=$(RESULTS)/6_final.odb TXNC_SPEF=$(HANDOFF)/txnc_fast.spef TXNC_SDC=$(HANDOFF)/model/txnc_model_fast.sdc \
-	  TXNC_LIB=$(HANDOFF)/txnc_fast.lib
+	  TXNC_LIB=$(HANDOFF)/txnc_fast.lib TXNC_EARLY_LIB=$(HANDOFF)/txnc_fast_early.lib
+	! python3 scripts/handoff_early_lib.py $(HANDOFF)/txnc_fast.lib tests/cases/handoff_arrivals_partial.txt \
+	  $(WORK)/handoff_early_partial.lib txnc_fast_early
 	$(ORFS) run RUN_SCRIPT=scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check \
 	  TXNC_HANDOFF=$(HANDOFF) TXNC_WORK=$(WORK)/handoff_check
 	! $(ORFS) run RUN_SCRIPT=scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_spoiled \

@@ -19,6 +19,8 @@ set views [dict create \
   netlist    $handoff/$design.v \
   lib,slow   $handoff/${design}_slow.lib \
   lib,fast   $handoff/${design}_fast.lib \
+  early,slow $handoff/${design}_slow_early.lib \
+  early,fast $handoff/${design}_fast_early.lib \
   spef,slow  $handoff/${design}_slow.spef \
   spef,fast  $handoff/${design}_fast.spef \
   model,slow $handoff/model/${design}_model_slow.sdc \
@@ -165,29 +167,32 @@ result "signal pins named in GDS" "[llength $unlabelled] of [llength $lef_signal
 # Timing models
 # ------------------------------------------------------------------------------
 
-foreach corner {slow fast} {
-  set library [dict get $views lib,$corner]
-  if {[catch {read_liberty $library} message]} {
-    result "model $corner" "not read: $message" "read" 0
-    continue
-  }
-  set cell [lindex [get_lib_cells ${design}_$corner/$design] 0]
-  if {$cell eq ""} {
-    result "model $corner" "no cell ${design}_$corner/$design" "read" 0
-    continue
-  }
-  set pins {}
-  foreach pin [get_lib_pins -quiet ${design}_$corner/$design/*] {
-    lappend pins [get_name $pin]
-  }
-  set missing {}
-  foreach name $lef_signals {
-    if {$name ni $pins} {
-      lappend missing $name
+foreach {kind suffix} {lib "" early _early} {
+  foreach corner {slow fast} {
+    set library [dict get $views $kind,$corner]
+    set name ${design}_$corner$suffix
+    if {[catch {read_liberty $library} message]} {
+      result "model $name" "not read: $message" "read" 0
+      continue
     }
+    set cell [lindex [get_lib_cells $name/$design] 0]
+    if {$cell eq ""} {
+      result "model $name" "no cell $name/$design" "read" 0
+      continue
+    }
+    set pins {}
+    foreach pin [get_lib_pins -quiet $name/$design/*] {
+      lappend pins [get_name $pin]
+    }
+    set missing {}
+    foreach signal $lef_signals {
+      if {$signal ni $pins} {
+        lappend missing $signal
+      }
+    }
+    result "model $name pins" "[llength $pins] pins, [llength $missing] LEF pins missing" "none missing" \
+      [expr {![llength $missing]}]
   }
-  result "model $corner pins" "[llength $pins] pins, [llength $missing] LEF pins missing" "none missing" \
-    [expr {![llength $missing]}]
 }
 
 # ------------------------------------------------------------------------------
@@ -233,7 +238,8 @@ foreach corner {slow fast} {
   foreach view {flat model} {
     lassign [session ${view}_$corner [list TXNC_VIEW $view TXNC_CORNER $corner \
       TXNC_SDC [dict get $views model,$corner] TXNC_NETLIST [dict get $views netlist] \
-      TXNC_SPEF [dict get $views spef,$corner] TXNC_LIB [dict get $views lib,$corner]]] code text
+      TXNC_SPEF [dict get $views spef,$corner] TXNC_LIB [dict get $views lib,$corner] \
+      TXNC_EARLY_LIB [dict get $views early,$corner]]] code text
     if {$code} {
       result "$view timing $corner" "session failed, see $work/${view}_$corner.log" "runs" 0
       continue

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Run in OpenSTA, one view and one corner per session. TXNC_VIEW is flat
-# (TXNC_NETLIST, TXNC_SPEF and the corner's libraries) or model (TXNC_LIB).
+# (TXNC_NETLIST, TXNC_SPEF and the corner's libraries) or model (TXNC_LIB,
+# and its early view TXNC_EARLY_LIB if set).
 # TXNC_SDC is the standalone model constraints of the corner, from which
 # the clocks and the port groups are taken. TXNC_VIEW=sdc reads TXNC_SDC on
 # the netlist alone, to show that it reads without a warning.
@@ -21,7 +22,15 @@ set design $::env(DESIGN_NAME)
 # ------------------------------------------------------------------------------
 
 if {$view eq "model"} {
-  read_liberty $::env(TXNC_LIB)
+  # The late model serves setup and the late clock-to-output; its early
+  # view, if given, serves hold and the early clock-to-output, as a top
+  # reads the pair
+  if {[info exists ::env(TXNC_EARLY_LIB)]} {
+    read_liberty -max $::env(TXNC_LIB)
+    read_liberty -min $::env(TXNC_EARLY_LIB)
+  } else {
+    read_liberty $::env(TXNC_LIB)
+  }
   set cell [lindex [get_lib_cells */$design] 0]
   if {$cell eq ""} {
     error "handoff_timing: no cell $design in $::env(TXNC_LIB)"
