@@ -3,9 +3,9 @@
 # ==============================================================================
 
 # Sourced by scripts/handoff_check.tcl once the views are named. The first
-# signal pin of the abstract moves 0.1 um east, every setup value of the
-# slow model and every early rise clock-to-output of its early view grow
-# by 20 ps, so the pin, label and timing checks must all fail.
+# signal pin of the abstract moves 0.1 um east, and every setup value of
+# the slow model and every clock-to-output of its early view grow by
+# 20 ps, so the pin, label and timing checks must all fail.
 
 set channel [open [dict get $views lef]]
 set text [read $channel]
@@ -49,18 +49,22 @@ puts -nonewline $channel $text
 close $channel
 dict set views lib,slow $work/spoiled_slow.lib
 
-# The early view of the slow corner: every early rise clock-to-output
-# grows by 20 ps, so the early figures of the slow corner must fail
+# The early view of the slow corner: every early clock-to-output, rise
+# and fall, grows by 20 ps, so every early figure of the slow corner must
+# fail
 set channel [open [dict get $views early,slow]]
 set text [read $channel]
 close $channel
 set shifted 0
 set start 0
 while {[set start [string first "timing_type : rising_edge" $text $start]] >= 0} {
-  set block [string first "cell_rise" $text $start]
   set next [string first "timing()" $text $start]
-  if {$block >= 0 && ($next < 0 || $block < $next) &&
-      [regexp -start $block -indices {values\("([-\d.,]+)"\)} $text -> values]} {
+  foreach table {cell_rise cell_fall} {
+    set block [string first $table $text $start]
+    if {$block < 0 || ($next >= 0 && $block > $next) ||
+        ![regexp -start $block -indices {values\("([-\d.,]+)"\)} $text -> values]} {
+      continue
+    }
     set longer [join [lmap value [split [string range $text {*}$values] ,] {format %.5f [expr {$value + 20.0}]}] ,]
     set text [string replace $text {*}$values $longer]
     incr shifted
