@@ -57,6 +57,10 @@ f3972e7 and the flow of commit 2d3afad, the third clock tree
 Run 010 is run 009's routed database, with the final stage built again by
 the flavor-swap ECO of commit 21093e0 in the same clone (010_eco.rst).
 
+Run 011 built the hand-off views of run 010 again, with an early timing
+view per corner (commit 0a5d62b, 011_handoff.rst). It changed nothing in
+the block, so it has no row in the table.
+
 The skew schedule (skew_schedule.csv) has one row for each scheduled clock
 pin and group of paths that it serves: its planned offset, which the clock
 tree hook reads from constraints/skew_plan.csv, and the routed offset and the

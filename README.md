@@ -26,7 +26,10 @@ run, `make signoff THREADS=12` in that clone, gave `SIGNOFF PASS` with 28 checks
 (`signoff run signoff/txnc.toml --release`) were run too and fail one
 check, rtl: 2199 of 17,505 registers' next states differ from the RTL and
 163 RTL registers have no partner, where the two runs above passed rtl 7 of
-7; it is not yet diagnosed (runs/RELEASE_1.0.rst, section 2). The clk_core tree meets the project's
+7. The failing list comes from a third reading of the RTL that only the
+release bars make (optimised by Yosys, 5,051 registers' names gone), so
+the row is open with a reason that lies with the command
+(runs/RELEASE_1.0.rst, section 3). The clk_core tree meets the project's
 clock targets on the routed block: insertion delay 304.7 ps (limit 350)
 and skew 34.0 ps (limit 80).
 
@@ -66,6 +69,7 @@ are those of run 009, read again on run 010 where the table says so
 | Power | on the workload, typical corner | 105.1 mW | 21093e0, run 010 |
 | Scan | 12 chains, shift simulation passes | pass on the routed netlist | 21093e0, run 010 |
 | Four-state check | no control output unknown after reset | pass on the routed netlist | 21093e0, run 010 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC; models within a few ps of flat timing | read-back check passes; 124 of 124 model figures within 0.01 ps of flat timing, with early views per corner | 0a5d62b, run 011 (views of run 010) |
 | CI time | about 20 minutes | 22 min 18 s in a fresh clone with an empty HOME, beside a `--release` sign-off run at 4 cores (19 min 21 s alone at 5554394) | b302053, fresh-clone CI run |
 
 ## Closed and open
@@ -92,16 +96,28 @@ Closed:
   database by flavor swaps, with no wire changed (runs/010_eco.rst).
 - A full sign-off run with `SIGNOFF PASS` (run 010), and the release build
   from a clean clone (runs/RELEASE_1.0.rst).
+- Hand-off views with an early view per corner, since write_timing_model
+  writes the late clock-to-output alone; the read-back check passes
+  (runs/011_handoff.rst).
 - CI within about 20 minutes (the flow stops at global placement).
 
 Open (signoff/pending is empty):
 
-- rtl under the release bars: `signoff run signoff/txnc.toml --release`
-  failed it (4 of 6 items; 2199 of 17,505 registers' next states differ,
-  2 macro clock inputs, 163 RTL and 83 netlist registers without a
-  partner, names that differ by hierarchy), while the record run and
-  `make signoff` passed rtl 7 of 7. Not diagnosed; that run ended `SIGNOFF FAIL`
-  with 27 checks passed and rtl failed (87 min 42 s).
+- rtl under the release bars, reason 'tool:': `signoff run
+  signoff/txnc.toml --release` failed it (4 of 6 items; 2199 of 17,505
+  registers' next states differ, 2 macro clock inputs, 163 RTL and 83
+  netlist registers without a partner), while the record run and `make
+  signoff` passed rtl 7 of 7 on the same netlist and RTL. The release run
+  alone read the RTL a third way (flattened, `synth -run coarse:fine`,
+  `opt -full`, `rename -enumerate`); repeated in a scratch folder, that
+  reading holds 16,141 registers against 17,623 read as written, and
+  5,051 of the latter keep none of their names in it. Its findings are
+  registers that the command could not pair in that reading and those they
+  feed. Not in signoff/pending, since the command requires a row under
+  which nothing fails to be removed and the check passes without the
+  release bars; that check stands in for it (runs/RELEASE_1.0.rst,
+  section 3). That run ended `SIGNOFF FAIL` with 27 checks passed and rtl
+  failed (87 min 42 s).
 
 Open outside the sign-off command:
 
@@ -112,10 +128,6 @@ Open outside the sign-off command:
   the flow's hold at FF from -1.4 to +4.9 ps, 0.1 ps short of the ECO's
   own 5 ps margin, on a scan input path whose cells are all RVT; no buffer
   was added. Sign-off hold at FF is +11.9 ps.
-- The hand-off models' early clock-to-output equals the late one, up to
-  9.6 ps later than flat timing (29 of 124 figures over 5 ps in run 009),
-  because write_timing_model writes one value per arc, so the top must
-  time output hold flat. Rebuilt from run 010, the read-back check fails on this item alone.
 - The size is 2.7 times the plan's 50,000 instances; the planned size was
   corrected with the function kept (run 001).
 
@@ -155,7 +167,7 @@ on this machine (15 cores, 47 GB) in runs 009 and 010.
 | `make grt THREADS=8` | the clock tree with its hooks, then global route and repair | clock tree 15 min, global route 15 min, 4.4 GB |
 | `make gds THREADS=6` | detailed route, the ECO (flow/eco.tcl: flavor swaps for slew and hold, buffers only for a hold miss), the final report and GDS | detailed route 113 min, 41.9 GB; final stage with the ECO 14 min at 8 threads |
 | `make signoff THREADS=12` | `signoff run signoff/txnc.toml -j 12` beside the project's routed checks (with the ECO's spoiled report), skew schedule, scan shift simulation and four-state check | 35 min (run 010) |
-| `make handoff` | GDS, LEF, a Liberty model per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check | 19 min at 4 threads (run 010), before make signoff, which empties the sign-off parasitics it copies |
+| `make handoff` | GDS, LEF, a Liberty model and its early view per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check and its spoiled inputs | 21 min at 4 threads (run 011), after a sign-off run, whose parasitics it copies, and before the next, which empties them |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
 committed. Without it, `make` builds into a plain `build/` folder.
