@@ -315,7 +315,11 @@ machine's 47 GB in a trial on the run 006 database.
   resized cells, strips the wires of the touched nets, closes an
   incremental global route and routes again. The detailed router still
   works the whole die in each pass (24 min a pass in run 009), so buffers
-  are kept for real misses.
+  are kept for real misses. On this block the buffer route has not ended
+  clean: the router, started on the routed database, reports 554 metal
+  spacing markers on M1 and M2 before it has changed anything that matters
+  (the same count with and without the ECO's change), and its second pass
+  leaves them all (runs/012_eco_route_trial.rst).
 
 In run 010 the swaps repaired both signal-slew misses of run 009 and
 raised the flow's hold at the fast corner from -1.4 to +4.9 ps, with 48

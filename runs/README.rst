@@ -61,6 +61,9 @@ Run 011 built the hand-off views of run 010 again, with an early timing
 view per corner (commit 0a5d62b, 011_handoff.rst). It changed nothing in
 the block, so it has no row in the table.
 
+Run 012 tried the ECO's buffer branch on the same block in a scratch
+folder (012_eco_route_trial.rst); it changed nothing in the release.
+
 The skew schedule (skew_schedule.csv) has one row for each scheduled clock
 pin and group of paths that it serves: its planned offset, which the clock
 tree hook reads from constraints/skew_plan.csv, and the routed offset and the

@@ -122,12 +122,15 @@ Open (signoff/pending is empty):
 Open outside the sign-off command:
 
 - The ECO's buffer repair has still not completed on the full block. Its
-  detailed route works the whole die in each pass (24 min a pass, and 554
-  violations after the first, in run 009), so the flow now keeps buffers
-  for hold below 0 ps after the flavor swaps. In run 010 the swaps raised
-  the flow's hold at FF from -1.4 to +4.9 ps, 0.1 ps short of the ECO's
-  own 5 ps margin, on a scan input path whose cells are all RVT; no buffer
-  was added. Sign-off hold at FF is +11.9 ps.
+  detailed route starts from 554 metal-spacing markers on M1 and M2 that
+  the router reports on the routed block even with no change made (run
+  012: 456 of them on clock nets, across the die; the block's own route
+  and the sign-off deck show none), and its second pass leaves them all
+  (runs/012_eco_route_trial.rst). The flow therefore keeps buffers for
+  hold below 0 ps after the flavor swaps. In run 010 the swaps raised the
+  flow's hold at FF from -1.4 to +4.9 ps, 0.1 ps short of the ECO's own
+  5 ps margin, on a scan input path whose cells are all RVT; no buffer was
+  added. Sign-off hold at FF is +11.9 ps.
 - The size is 2.7 times the plan's 50,000 instances; the planned size was
   corrected with the function kept (run 001).
 
