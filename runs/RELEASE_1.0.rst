@@ -7,14 +7,19 @@ commit 2d3afad up to routing and the ECO of commit 21093e0, built in a clean
 clone, with the empty pending list and the recorded figures of commit
 b302053. The block is signed off: ``SIGNOFF PASS`` in the record run and in
 ``make signoff``. The release bars (``--release``) fail on one check, rtl
-(section 2).
+(section 2), on a reading of the RTL that only those bars make (section
+3). Its hand-off views are those of run 011 (commit 0a5d62b), which added
+an early timing view per corner; the block itself is unchanged by it.
 
 Two earlier records of release 1.0 stood on other commits. The first named
 the routed block of run 008, whose stages had been run one by one in the
 working checkout (tag on 9ffd2df); the second, run 009, was built from a
 clean clone but failed one check, electrical, on the signal slew of two
 nets (tag on 9a33b47). The tag v1.0 was moved each time to the commit of
-the record that replaced it.
+the record that replaced it. It stood on 7a17830 for run 010's record, and
+moved to the commit that records run 011's views, run 012's trial and the
+fresh-clone CI run of that commit, since the hand-off views are part of the
+release.
 
 1 How it was built
 ==================

@@ -28,8 +28,9 @@ check, rtl: 2199 of 17,505 registers' next states differ from the RTL and
 163 RTL registers have no partner, where the two runs above passed rtl 7 of
 7. The failing list comes from a third reading of the RTL that only the
 release bars make (optimised by Yosys, 5,051 registers' names gone), so
-the row is open with a reason that lies with the command
-(runs/RELEASE_1.0.rst, section 3). The clk_core tree meets the project's
+the row is open with the reason 'tool:' (runs/RELEASE_1.0.rst, section
+3). The hand-off views, with an early timing view per corner, pass their
+read-back check (run 011, runs/011_handoff.rst). The clk_core tree meets the project's
 clock targets on the routed block: insertion delay 304.7 ps (limit 350)
 and skew 34.0 ps (limit 80).
 
@@ -70,7 +71,7 @@ are those of run 009, read again on run 010 where the table says so
 | Scan | 12 chains, shift simulation passes | pass on the routed netlist | 21093e0, run 010 |
 | Four-state check | no control output unknown after reset | pass on the routed netlist | 21093e0, run 010 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC; models within a few ps of flat timing | read-back check passes; 124 of 124 model figures within 0.01 ps of flat timing, with early views per corner | 0a5d62b, run 011 (views of run 010) |
-| CI time | about 20 minutes | 22 min 18 s in a fresh clone with an empty HOME, beside a `--release` sign-off run at 4 cores (19 min 21 s alone at 5554394) | b302053, fresh-clone CI run |
+| CI time | about 20 minutes | 23 min 32 s in a fresh clone with an empty HOME, alone on the machine, 6 of 6 steps (global placement 21 min 19 s of it); 22 min 18 s at b302053, 19 min 21 s at 5554394 | add0caf, fresh-clone CI run |
 
 ## Closed and open
 
@@ -99,7 +100,8 @@ Closed:
 - Hand-off views with an early view per corner, since write_timing_model
   writes the late clock-to-output alone; the read-back check passes
   (runs/011_handoff.rst).
-- CI within about 20 minutes (the flow stops at global placement).
+- CI in about 20 minutes (the flow stops at global placement); the last
+  fresh-clone run took 23 min 32 s.
 
 Open (signoff/pending is empty):
 
