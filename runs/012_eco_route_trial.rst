@@ -21,7 +21,7 @@ swap (8 threads)       48 cells, as in run 010; setup +22.3 ps, hold
 repair (8 threads)     1 hold buffer, 2 nets touched, 203 s
 route (8 threads)      iteration 0: 554 violations after 21 min 47 s
                        (peak 42.2 GB); iteration 1 still at 554 at 80%;
-                       stopped by hand
+                       stopped there
 route (12 threads,     -droute_end_iter 1: 554 after iteration 0 and 554
 end iteration 1)       after iteration 1, 2022 s; DRC report written
 router alone (12       the database after the swaps, fillers taken out,

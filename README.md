@@ -71,7 +71,7 @@ are those of run 009, read again on run 010 where the table says so
 | Scan | 12 chains, shift simulation passes | pass on the routed netlist | 21093e0, run 010 |
 | Four-state check | no control output unknown after reset | pass on the routed netlist | 21093e0, run 010 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC; models within a few ps of flat timing | read-back check passes; 124 of 124 model figures within 0.01 ps of flat timing, with early views per corner | 0a5d62b, run 011 (views of run 010) |
-| CI time | about 20 minutes | 23 min 32 s in a fresh clone with an empty HOME, alone on the machine, 6 of 6 steps (global placement 21 min 19 s of it); 22 min 18 s at b302053, 19 min 21 s at 5554394 | add0caf, fresh-clone CI run |
+| CI time | about 20 minutes | 23 min 32 s in a fresh clone with an empty HOME, alone on the machine, 6 of 6 steps (the flow step, synthesis to global placement, 21 min 19 s); 22 min 18 s at b302053, 19 min 21 s at 5554394 | add0caf, fresh-clone CI run |
 
 ## Closed and open
 
