@@ -86,6 +86,13 @@ module txnc_model #(
     logic [SUM_WIDTH-1:0] sum_q;
     logic [3:0]           step_select;
 
+    // The first-order term is the sample scaled by four, so its two low bits
+    // are always zero. A lane whose four steps all take that term multiplies
+    // the term without them and scales its sum instead: the multiplier then
+    // holds no register that is zero by the data alone, and its sum equals
+    // the full-width one bit for bit (both are kept modulo 2^SUM_WIDTH)
+    localparam int DROP = (4 * lane + 3 < MEM_DEPTH) ? 2 : 0;
+
     // One-hot step, registered in each lane to keep the phase decode and its
     // fanout out of the operand multiplexers
     always_ff @(posedge clk) begin
@@ -121,8 +128,8 @@ module txnc_model #(
       .COEF_WIDTH (16)
     ) u_cmult (
       .clk       (clk),
-      .data_i    (data_i),
-      .data_q    (data_q),
+      .data_i    (21'($signed(data_i) >>> DROP)),
+      .data_q    (21'($signed(data_q) >>> DROP)),
       .coef_i    (coef_i),
       .coef_q    (coef_q),
       .product_i (product_i),
@@ -140,8 +147,8 @@ module txnc_model #(
       end
     end
 
-    assign lane_sum_i[lane] = sum_i;
-    assign lane_sum_q[lane] = sum_q;
+    assign lane_sum_i[lane] = sum_i << DROP;
+    assign lane_sum_q[lane] = sum_q << DROP;
   end
 
   // ---------------------------------------------------------------------------
