@@ -14,9 +14,14 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 WORK ?= build/flow
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
-       NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+# Detailed routing of this block peaked at 42 GB with 6 threads (run 009),
+# near the machine's 47 GB, so the routing rule takes at most 6 threads
+ROUTE_THREADS ?= $(shell t=$(THREADS); echo $$(( t < 6 ? t : 6 )))
+
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+          DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
+          NUM_CORES=$(1) DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(call ORFS_AT,$(THREADS))
 
 RESULTS = $(WORK)/results/asap7/txnc/base
 LOGS    = $(WORK)/logs/asap7/txnc/base
@@ -90,7 +95,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/grt_pre.tcl
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call ORFS_AT,$(ROUTE_THREADS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO (flow/eco.tcl) runs on the stock fill step's copy of the routed
 # database, before the final report: check, flavor swaps for slew and hold,
