@@ -142,6 +142,12 @@ and 0. Each lane adds its four products into a 44-bit sum, the lane sums are
 added in carry-save form and registered in phase 2, and y = sat16(sum >> 16)
 is registered in phase 3.
 
+The term b1 is the sample scaled by four, so its two low bits are zero. A
+lane whose four products all take b1 (lane 0 at MEM_DEPTH 4) multiplies b1
+shifted down by two and adds its sum shifted up by two; both sums are kept
+modulo 2^44, so the result is the same bit for bit, and no register of the
+lane's multiplier is zero by the data alone.
+
 The filter works the same way with tap t = 4 lane + step on 2 lanes. Its
 steps fall in phases 0, 1, 2 and 3, the sum is 38 bits wide, and
 z = sat16(sum >> 14) is registered in phase 2. The histories of b1, b3, b5

@@ -89,6 +89,14 @@ PF-4   medium    Two signal nets of run 009 exceeded the     The routed ECO swap
                  at SS on an RVT OAI22x1 over 30 um, 325.7   SLVT, the BUFx24's loads to RVT where       of run 010
                  ps at FF on a BUFx24 with 93 loads), while  setup allows (commit 21093e0).              (runs/010_eco.rst)
                  the flow's estimate passed them.
+PF-5   low       The rtl check left 4 points on random runs  Lane 0 of the model takes the term shifted  signoff rtl on the
+                 (bits 0 and 1 of lane 0's model sums), so   down by two and scales its sum up by two;   synthesized netlist
+                 its proof was not full. Lane 0 multiplies   the sum is kept modulo 2^44 as before, so   (runs/013_rtl_points.txt)
+                 only the first-order term, the sample       the output is unchanged bit for bit         and the release run
+                 scaled by four, so bits 0 and 1 of its      (commit 8c0cc84).                           (runs/RELEASE_1.0.1.rst)
+                 operands were zero by the data alone. Not
+                 a fault of the function (bench, equiv and
+                 gatesim passed).
 =====  ========  ==========================================  ==========================================  ===========================
 
 3 Smaller corrections
