@@ -155,7 +155,13 @@ Run (plusargs)              Checks                                              
                             in a chosen phase. After every restart the estimate stays
                             held and REFIT_COUNT equals the swap causes, also for the
                             restarts two to four cycles ahead of the first that finds the
-                            swap
+                            swap. The same search over 32 cycles around the swap of a
+                            filter refit in which only the 11 words that reach a burst
+                            of four reference entries update. FILTER_SWAP comes with the
+                            filter count and the refit's filter words, and without it the
+                            filter in use is unchanged. The model stays as it was and the
+                            estimate held, for every restart from four cycles ahead of
+                            the first that finds the swap to one cycle after it
 +test=irq                   a drop exactly when an overflow cause is set and an output     R2-2, Requests that
                             gap exactly when OUT_UNDERFLOW is set, over OUT_LEVEL 1 to 7   meet
                             and clk_core stops of 2 to 15 clk_smp cycles, so that

@@ -1295,8 +1295,9 @@ module txnc_tb;
     end
     check(u_stream.checks > 1000, "sweep compared too few outputs");
 
-    // rst_smp_n around a model swap
+    // rst_smp_n around a model swap and a filter swap
     search_restart_at_swap();
+    search_restart_at_filter_swap();
   endtask
 
   // ===========================================================================
@@ -1308,21 +1309,12 @@ module txnc_tb;
   localparam longint SWAP_SEARCH_PS = 10_510_000;
   localparam int     SWAP_SEARCH    = 64;
 
-  // One model refit from a fresh core, cut by a stream restart at offset
-  // clk_core cycles into the window. clk_smp runs at exactly four clk_core
-  // periods and starts in the same phase to clk_core after each reset, so the
-  // refit keeps the same timing in every attempt. clk_smp is stopped across
-  // the release of rst_smp_n and started again at the chosen moment, which
-  // places the restart to one clk_core cycle.
-  task automatic restart_attempt(int offset, output bit swapped);
-    logic [31:0] status;
-    logic [31:0] causes;
-    logic [31:0] counts;
-    longint      release_cycle;
-    longint      block;
-    longint      last_edge_ps;
+  // Core and clk_smp reset together. clk_smp runs at exactly four clk_core
+  // periods and starts in the same phase to clk_core after each reset, so a
+  // refit that follows keeps the same timing in every attempt.
+  task automatic reset_core_and_stream();
+    longint release_cycle;
 
-    // Core and clk_smp reset together
     u_stream.stop();
     @(negedge clk_core);
     rst_core_n = 1'b0;
@@ -1339,17 +1331,14 @@ module txnc_tb;
     smp_enable = 1'b1;
     realign(release_cycle, 0, 1'b0);
     wait_aligned("restart attempt");
+  endtask
 
-    // A model refit without updates, on the block after the next multiple of 256
-    reg_write(ADDR_ENERGY_MIN, '1);
-    while ((u_stream.cycle - u_stream.entry_zero) % BLOCK_ENTRIES != 40) wait_smp(1);
-    block = (u_stream.cycle - u_stream.entry_zero) / BLOCK_ENTRIES + 1;
-    reg_write(ADDR_CTRL, CTRL_REFIT_EN | CTRL_MODE_MODEL);
-    while (u_stream.cycle < u_stream.entry_zero + BLOCK_ENTRIES * block + BLOCK_ENTRIES - 1) wait_smp(1);
-    @(posedge clk_smp);
-    last_edge_ps = longint'($realtime / 1ps);
+  // rst_smp_n for its minimum length, 200 ns after the last entry of a block.
+  // clk_smp is stopped across the release and started again at start_ps,
+  // which places the stream restart to one clk_core cycle.
+  task automatic restart_stream_at(longint start_ps);
+    longint release_cycle;
 
-    // rst_smp_n for its minimum length, with clk_smp stopped before the release
     wait_ns(200);
     @(negedge clk_smp);
     rst_smp_n = 1'b0;
@@ -1359,10 +1348,32 @@ module txnc_tb;
     smp_enable = 1'b0;
     wait_ns(60);
     rst_smp_n = 1'b1;
-    wait_until_ps(last_edge_ps + SWAP_SEARCH_PS + longint'(offset) * core_period_fs / 1000);
+    wait_until_ps(start_ps);
     release_cycle = u_stream.cycle;
     smp_enable    = 1'b1;
     realign(release_cycle, HOLD_ENTRIES, 1'b0);
+  endtask
+
+  // One model refit from a fresh core, cut by a stream restart at offset
+  // clk_core cycles into the window
+  task automatic restart_attempt(int offset, output bit swapped);
+    logic [31:0] status;
+    logic [31:0] causes;
+    logic [31:0] counts;
+    longint      block;
+    longint      last_edge_ps;
+
+    reset_core_and_stream();
+
+    // A model refit without updates, on the block after the next multiple of 256
+    reg_write(ADDR_ENERGY_MIN, '1);
+    while ((u_stream.cycle - u_stream.entry_zero) % BLOCK_ENTRIES != 40) wait_smp(1);
+    block = (u_stream.cycle - u_stream.entry_zero) / BLOCK_ENTRIES + 1;
+    reg_write(ADDR_CTRL, CTRL_REFIT_EN | CTRL_MODE_MODEL);
+    while (u_stream.cycle < u_stream.entry_zero + BLOCK_ENTRIES * block + BLOCK_ENTRIES - 1) wait_smp(1);
+    @(posedge clk_smp);
+    last_edge_ps = longint'($realtime / 1ps);
+    restart_stream_at(last_edge_ps + SWAP_SEARCH_PS + longint'(offset) * core_period_fs / 1000);
 
     // No block can fill before these reads, so the hold must still stand
     wait_stream_up();
@@ -1407,6 +1418,187 @@ module txnc_tb;
       check(!swapped, $sformatf("model swap with a restart at offset %0d", high - back));
     end
     smp_period_fs = SMP_PERIOD_FS;
+  endtask
+
+  // ===========================================================================
+  // Stream restart against a filter swap
+  // ===========================================================================
+  // The filter refit runs on a period whose reference is zero but for a burst
+  // of BURST_ENTRIES entries, with the model at a[0][0] = 1 so that y equals
+  // the rotated reference. With ENERGY_MIN at 1 only the words whose filter
+  // regressor holds a burst entry update, exactly BURST_ENTRIES + 7 of them,
+  // so the block takes a few thousand clk_core cycles. Every receive sample
+  // is half its reference, which moves h[0] from 1 towards 0.5.
+  // The filter swap comes about 5,990 clk_core cycles after the last entry of
+  // the block, and the searched window of 32 cycles starts about 16 cycles
+  // ahead of it.
+  localparam int          BURST_START      = 128;
+  localparam int          BURST_ENTRIES    = 4;
+  localparam longint      FILTER_SEARCH_PS = 5_614_000;
+  localparam int          FILTER_SEARCH    = 32;
+  localparam logic [31:0] UNIT_WORD        = 32'h0000_4000;
+
+  logic [31:0] filter_before   [FILTER_TAPS];
+  logic [31:0] filter_after    [FILTER_TAPS];
+  bit          filter_after_known;
+  int          filter_outcomes [FILTER_SEARCH];
+
+  function automatic logic [15:0] burst_sample();
+    int value;
+    value = int'($urandom_range(4000, 12000));
+    if ($urandom_range(0, 1) == 1) value = -value;
+    return value[15:0];
+  endfunction
+
+  // One filter refit from a fresh core, cut by a stream restart at offset
+  // clk_core cycles into the window. REFIT_EN is cleared once the refit is
+  // busy, so no other refit starts after the restart.
+  task automatic filter_restart_attempt(int offset, output bit swapped);
+    logic [31:0] status;
+    logic [31:0] causes;
+    logic [31:0] counts;
+    logic [31:0] updates;
+    logic [31:0] data;
+    logic [31:0] filter_now [FILTER_TAPS];
+    longint      block;
+    longint      last_edge_ps;
+    bit          kept;
+    bit          refitted;
+    bit          changed;
+
+    u_stream.period_start = 64'h7FFF_FFFF_FFFF;
+    reset_core_and_stream();
+    u_stream.period_start = u_stream.entry_zero + BLOCK_ENTRIES;
+
+    // Engine settings and the coefficients in use
+    reg_write(ADDR_DELTA, 32'h0400_0000);
+    reg_write(ADDR_ENERGY_MIN, 32'h1);
+    reg_write(ADDR_MODEL_COEF, UNIT_WORD);
+    reg_write(ADDR_FILTER_COEF, filter_before[0]);
+
+    // A filter refit on the block after the next multiple of 256
+    while ((u_stream.cycle - u_stream.entry_zero) % BLOCK_ENTRIES != 40) wait_smp(1);
+    block = (u_stream.cycle - u_stream.entry_zero) / BLOCK_ENTRIES + 1;
+    reg_write(ADDR_CTRL, CTRL_REFIT_EN | CTRL_MODE_FILTER);
+    wait_field(ADDR_STATUS, 32'h3, 32'h3, 20, "filter refit busy");
+    reg_write(ADDR_CTRL, CTRL_MODE_FILTER);
+    while (u_stream.cycle < u_stream.entry_zero + BLOCK_ENTRIES * block + BLOCK_ENTRIES - 1) wait_smp(1);
+    @(posedge clk_smp);
+    last_edge_ps = longint'($realtime / 1ps);
+    u_stream.period_start = 64'h7FFF_FFFF_FFFF;
+    restart_stream_at(last_edge_ps + FILTER_SEARCH_PS + longint'(offset) * core_period_fs / 1000);
+
+    // STATUS is read first, because with REFIT_EN clear the hold ends 256
+    // entries after the restart
+    wait_stream_up();
+    reg_read(ADDR_STATUS, status);
+    read_causes(causes);
+    reg_read(ADDR_REFIT_COUNT, counts);
+    reg_read(ADDR_UPDATE_COUNT, updates);
+    swapped = causes[CAUSE_FILTER_SWAP];
+    check((causes & CAUSE_MASK) == ((32'h1 << CAUSE_STREAM_RESTART) | (32'(swapped) << CAUSE_FILTER_SWAP)),
+          $sformatf("filter restart at offset %0d raised causes %h", offset, causes));
+    check(status[STATUS_HELD] && !status[STATUS_BUSY],
+          $sformatf("filter restart at offset %0d: STATUS %h, expected the estimate held and no refit busy",
+                    offset, status));
+    check(counts == {16'(swapped), 16'h0},
+          $sformatf("filter restart at offset %0d: REFIT_COUNT %h with causes %h", offset, counts, causes));
+    if (swapped) begin
+      check(updates[15:0] == 16'(BURST_ENTRIES + 7),
+            $sformatf("filter restart at offset %0d: UPDATE_COUNT %0d after a filter swap", offset, updates[15:0]));
+    end
+
+    // Coefficients in use
+    kept     = 1'b1;
+    refitted = 1'b1;
+    changed  = 1'b0;
+    for (int t = 0; t < FILTER_TAPS; t++) begin
+      reg_read(ADDR_FILTER_COEF + 12'(4 * t), filter_now[t]);
+      kept     = kept && filter_now[t] == filter_before[t];
+      refitted = refitted && filter_now[t] == filter_after[t];
+    end
+    if (swapped && !filter_after_known) begin
+      check(!kept, "the filter refit left every filter word unchanged");
+      $display("note: the filter refit moves h[0] from %h to %h and h[1] from %h to %h",
+               filter_before[0], filter_now[0], filter_before[1], filter_now[1]);
+      filter_after       = filter_now;
+      filter_after_known = 1'b1;
+      refitted           = 1'b1;
+    end
+    if (swapped) begin
+      check(refitted, $sformatf("filter restart at offset %0d: filter %h %h %h after FILTER_SWAP, not the refit's",
+                                offset, filter_now[0], filter_now[1], filter_now[2]));
+    end else begin
+      check(kept, $sformatf("filter restart at offset %0d: filter changed to %h %h %h without FILTER_SWAP",
+                            offset, filter_now[0], filter_now[1], filter_now[2]));
+    end
+    for (int j = 0; j < model_words; j++) begin
+      reg_read(ADDR_MODEL_COEF + 12'(4 * j), data);
+      changed = changed || data != ((j == 0) ? UNIT_WORD : 32'h0);
+    end
+    check(!changed, $sformatf("filter restart at offset %0d changed the model", offset));
+    clear_causes();
+  endtask
+
+  task automatic filter_outcome(int offset, output bit swapped);
+    if (filter_outcomes[offset] < 0) begin
+      filter_restart_attempt(offset, swapped);
+      filter_outcomes[offset] = int'(swapped);
+    end
+    swapped = filter_outcomes[offset][0];
+  endtask
+
+  // As for the model, the outcome changes once as the restart moves later.
+  // Every restart from four cycles ahead of the first that finds a swap is
+  // placed, so one of them meets the slot boundary of the filter with the
+  // apply request pending.
+  task automatic search_restart_at_filter_swap();
+    int low;
+    int high;
+    int middle;
+    bit swapped;
+
+    smp_period_fs     = 4 * core_period_fs;
+    u_stream.ref_kind = u_stream.REF_PERIOD;
+    u_stream.rx_kind  = u_stream.RX_PERIOD;
+    for (int n = 0; n < BLOCK_ENTRIES; n++) begin
+      u_stream.period_ref[n] = '0;
+      if (n >= BURST_START && n < BURST_START + BURST_ENTRIES) begin
+        u_stream.period_ref[n] = {burst_sample(), burst_sample()};
+      end
+      u_stream.period_rx[n] = {16'($signed(u_stream.period_ref[n][31:16]) >>> 1),
+                               16'($signed(u_stream.period_ref[n][15:0]) >>> 1)};
+    end
+    foreach (filter_before[t]) filter_before[t] = '0;
+    filter_before[0]   = UNIT_WORD;
+    filter_after       = filter_before;
+    filter_after_known = 1'b0;
+    foreach (filter_outcomes[k]) filter_outcomes[k] = -1;
+
+    low  = 0;
+    high = FILTER_SEARCH - 1;
+    filter_outcome(low, swapped);
+    check(!swapped, "filter swap before the searched window");
+    filter_outcome(high, swapped);
+    check(swapped, "no filter swap in the searched window");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      filter_outcome(middle, swapped);
+      if (swapped) high = middle;
+      else low = middle;
+    end
+    $display("note: a stream restart from offset %0d of the window comes after the filter swap", high);
+    for (int k = high - 4; k <= high + 1; k++) begin
+      if (k >= 0 && k < FILTER_SEARCH) begin
+        filter_outcome(k, swapped);
+        check(swapped == (k >= high),
+              $sformatf("filter restart at offset %0d: FILTER_SWAP %b, expected %b", k, swapped, k >= high));
+      end
+    end
+
+    u_stream.ref_kind = u_stream.REF_RANDOM;
+    u_stream.rx_kind  = u_stream.RX_TAG;
+    smp_period_fs     = SMP_PERIOD_FS;
   endtask
 
   // ===========================================================================
