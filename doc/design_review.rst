@@ -71,7 +71,9 @@ PF-1   high      A stream restart between the engine's       The coefficient uni
                  apply request and the swap applied the      applies and blocks the swap while the       search over 64 clk_core
                  abandoned block's coefficients, with no     restart is high; a swap that landed in the  cycles); failed on the
                  swap cause and no refit count (RLS Engine,  cycle before the restart still counts       RTL of d74b23c
-                 section 4.4). Related to R2-1.              (commit f3972e7).                           (runs/008_bench_restart.txt)
+                 section 4.4). Related to R2-1.              (commit f3972e7).                           (runs/008_bench_restart.txt);
+                                                                                                         the same search around a
+                                                                                                         filter swap (commit 4bbcfde)
 PF-2   medium    The rtl check paired the wrong registers:   Register arrays are mapped to flops as      signoff rtl on the
                  synthesis widened the words of register     soon as they are read (commit a5629cb), so  synthesized netlist
                  arrays, so flops were named by wide word.   each flop keeps its RTL word's name.        (runs/008_rtl_names.txt)

@@ -349,6 +349,13 @@ the earlier testbench let pass on this RTL.
   (u_smp_reset_apb), caught by the resets run through the 200 ns pause of
   clk_smp after the release.
 
+On the RTL of commit 8c0cc84 the draw left one more survivor, the
+restart term of the filter swap stuck at 1 (u_coef filter_swap_now), since
+only the model swap was searched against a stream restart. The filter swap
+search of commit 4bbcfde catches it: with the mutant, reset_sweep fails on
+a filter that changes without FILTER_SWAP, and the control draw catches 17
+of 20.
+
 The remaining survivors are not caught, for the reasons below. No test at
 the ports can reach them.
 
