@@ -409,6 +409,19 @@ bit follows the last flop of its chain, which may be a data register
 without a reset. On the routed database of run 004 it passed 1,140 checks
 with no unknown bit, and the run with unknown receive samples failed.
 
+On the netlists of commit 8c0cc84, synthesized and routed (release 1.0.1),
+the netlist run fails: rxc_i and rxc_q are unknown in 266 of 1,140 checks.
+Bit 40 of the q sums of model lanes 1 and 2 stays unknown for the whole run,
+while the lane products and the slot phase are known, because the
+synthesized next-state gates of these registers do not mask the register's
+own unknown value when the sum reloads in phase 2. The sums have no reset,
+so they start unknown. Equivalence with the RTL (every next state proved)
+and the gate-level bench runs from random starts pass on the same netlists,
+so this is the pessimism of the four-state simulation, not a function
+fault. The RTL run passes, and the synthesized netlist of the RTL before
+8c0cc84 passes. The miss stands in the README's open list. A clear of the lane sums at
+reset is the likely remedy; it was not tried, since it needs a new netlist.
+
 Icarus treats an unknown condition of an ``if`` as false, so an unknown
 synchronized reset can still give known outputs in this simulation. The
 gate-level runs from random and all-ones starts cover that case.

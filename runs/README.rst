@@ -7,32 +7,35 @@ listed in the following table. Timing is at the slow corner with 5% derates
 and the specified uncertainty, ideal clocks before the tree. Overflow is that
 of a trial global route. A dash means the stage did not produce the figure.
 
-=====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
-Run    Commit    Stage reached        WNS (ps)  TNS (ns)     Hold (ps)  Overflow  DRC    Instances   Area (um2)
-=====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
-001    f5ca3b5   synthesis, depths    -         -            -          -         -      133,575     22,045 (cells
-                 3, 4 and 5                                                                          and macros)
-002    2ffa2e8   global and detailed  -635      -426.2       -8.2       0         -      148,258     24,211 (19,132
-                 placement                                                                           cells)
-003    d74b23c   global and detailed  +63.3     0            -7.1       -         -      132,654     23,169 (18,089
-                 placement                                                                           cells)
-004    3a9e2a5   detailed route, GDS, -827      -762.2       -44        0         1, 383  148,743     24,766 (19,686
-       (RTL)     full sign-off        (extr.)   (extr.)      (FF)                 (deck)             cells)
-005    d74b23c   clock tree and       -127.3    -10.2        -33.4      0         -      139,426     24,226 (19,146
-                 repair, global       (-716.7   (-34.8 at                                            cells)
-                 route                at GRT)   GRT)
-006    d74b23c   detailed route, GDS, +1.9      0            -6.8       0         1, 0    -          18,417 cells
-       (RTL)     full sign-off        (extr.)   (extr.)      (SS)
-007    ee13972   detailed route, GDS, +16.5     0            +2.1       0         1, 0    132,188    18,453 cells
-       (flow)    full sign-off        (extr.)   (extr.)      (FF)
-008    22fd9d0   synthesis to GDS,    +17.6     0            +11.8      0         0, 0    135,262    18,737 cells
-       (flow)    full sign-off        (extr.)   (extr.)      (FF)
-009    2d3afad   clean clone to GDS,  +22.3     0            +11.9      0         0, 0    135,396    18,783 cells
-       (flow)    full sign-off        (extr.)   (extr.)      (FF)
-010    21093e0   final stage of 009   +22.3     0            +11.9      0         0, 0    135,396    18,783 cells
-       (ECO)     with the swap ECO,   (extr.)   (extr.)      (FF)
+=====  ========  ====================  ========  ===========  =========  ========  =======  ==========  ================
+Run    Commit    Stage reached         WNS (ps)  TNS (ns)     Hold (ps)  Overflow  DRC      Instances   Area (um2)
+=====  ========  ====================  ========  ===========  =========  ========  =======  ==========  ================
+001    f5ca3b5   synthesis, depths     -         -            -          -         -        133,575     22,045 (cells
+                 3, 4 and 5                                                                             and macros)
+002    2ffa2e8   global and detailed   -635      -426.2       -8.2       0         -        148,258     24,211 (19,132
+                 placement                                                                              cells)
+003    d74b23c   global and detailed   +63.3     0            -7.1       -         -        132,654     23,169 (18,089
+                 placement                                                                              cells)
+004    3a9e2a5   detailed route, GDS,  -827      -762.2       -44        0         1, 383   148,743     24,766 (19,686
+       (RTL)     full sign-off         (extr.)   (extr.)      (FF)                 (deck)               cells)
+005    d74b23c   clock tree and        -127.3    -10.2        -33.4      0         -        139,426     24,226 (19,146
+                 repair, global        (-716.7   (-34.8 at                                              cells)
+                 route                 at GRT)   GRT)
+006    d74b23c   detailed route, GDS,  +1.9      0            -6.8       0         1, 0     -           18,417 cells
+       (RTL)     full sign-off         (extr.)   (extr.)      (SS)
+007    ee13972   detailed route, GDS,  +16.5     0            +2.1       0         1, 0     132,188     18,453 cells
+       (flow)    full sign-off         (extr.)   (extr.)      (FF)
+008    22fd9d0   synthesis to GDS,     +17.6     0            +11.8      0         0, 0     135,262     18,737 cells
+       (flow)    full sign-off         (extr.)   (extr.)      (FF)
+009    2d3afad   clean clone to GDS,   +22.3     0            +11.9      0         0, 0     135,396     18,783 cells
+       (flow)    full sign-off         (extr.)   (extr.)      (FF)
+010    21093e0   final stage of 009    +22.3     0            +11.9      0         0, 0     135,396     18,783 cells
+       (ECO)     with the swap ECO,    (extr.)   (extr.)      (FF)
                  SIGNOFF PASS
-=====  ========  ===================  ========  ===========  =========  ========  =====  ==========  ================
+014    fe8a43e   clean clone to GDS,   +21.0     0            +14.3      0         0, 0     135,806     18,814 cells
+       (RTL)     one make signoff,     (extr.)   (extr.)      (FF)
+                 SIGNOFF PASS
+=====  ========  ====================  ========  ===========  =========  ========  =======  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
 run 005 the same RTL with the flow of commit 5e0b0a0. Run
@@ -64,8 +67,16 @@ the block, so it has no row in the table.
 Run 012 tried the ECO's buffer branch on the same block in a scratch
 folder (012_eco_route_trial.rst); it changed nothing in the release.
 
+Run 013 ran the rtl check on synthesized netlists only, to find why 4
+points rested on random runs (013_rtl_points.txt). Its fix, commit 8c0cc84,
+is the one RTL change of run 014.
+
+Run 014 is release 1.0.1: one ``make signoff THREADS=10`` in a clean clone
+at commit fe8a43e, with the RTL of 8c0cc84, from synthesis to GDS and
+sign-off (RELEASE_1.0.1.rst).
+
 The skew schedule (skew_schedule.csv) has one row for each scheduled clock
 pin and group of paths that it serves: its planned offset, which the clock
 tree hook reads from constraints/skew_plan.csv, and the routed offset and the
 setup slack as built and with the pin balanced, which
-scripts/skew_schedule.tcl wrote from the routed database of run 009.
+scripts/skew_schedule.tcl wrote from the routed database of run 014.
