@@ -170,7 +170,8 @@ Integration Notes, section 3.
 - No separate ``--record`` run was kept: one was started beside the
   sign-off run as a fallback and stopped once the record check had passed.
 - Flat timing across a hierarchy does not apply (one flat block). The
-  fresh-clone CI run was made at fe8a43e (6 of 6 steps, 19 min 45 s);
-  the later commits change the testbench and documents.
+  fresh-clone CI runs passed at fe8a43e (6 of 6 steps, 19 min 45 s at
+  nice 19 beside the build) and at 44dc3cf, this record's commit (6 of 6,
+  23 min 52 s alone).
 - The clone has no ../shared/lock, so the lock check was not applicable in
   both runs; ``signoff lock`` in the working checkout gives LOCK PASS.

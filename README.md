@@ -64,10 +64,10 @@ only). runs/README.rst lists every run.
 | Static IR drop | within 3% per rail, feed points 50 um apart on M9 | 2.84% VDD, 2.35% VSS | fe8a43e, run 014 |
 | Power | on the workload, typical corner | 104.1 mW | fe8a43e, run 014 |
 | Scan | 12 chains, shift simulation passes | pass on the routed netlist | fe8a43e, run 014 |
-| Four-state check | no control output unknown after reset | **fails** on the routed netlist: rxc_i and rxc_q unknown in 266 of 1,140 checks (control outputs known; RTL run passes) | fe8a43e, run 014 |
+| Four-state check | no control output unknown after reset | control outputs known on the routed netlist, but the project's check, which also holds the data outputs, **fails**: rxc_i and rxc_q unknown in 266 of 1,140 checks (the RTL run passes) | fe8a43e, run 014 |
 | Release bars | `signoff run --release`: nothing open | `SIGNOFF PASS`, 28 passed; rtl 6 of 6 with the two written readings only | bbd9360, run 014 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC; models within a few ps of flat timing | read-back check passes; 124 of 124 model figures within 0.01 ps of flat timing, with early views per corner | bbd9360, run 014 |
-| CI time | about 20 minutes | 19 min 45 s in a fresh clone with an empty HOME at nice 19, beside run 014's placement and clock tree, 6 of 6 steps (the flow step 18 min); 23 min 32 s alone at add0caf | fe8a43e, fresh-clone CI run |
+| CI time | about 20 minutes | 23 min 52 s in a fresh clone with an empty HOME, alone on the machine, 6 of 6 steps (the flow step 21 min 24 s); 19 min 45 s at fe8a43e at nice 19 beside run 014's placement and clock tree | 44dc3cf, fresh-clone CI run |
 
 ## Closed and open
 
@@ -162,7 +162,7 @@ on this machine (15 cores, 47 GB) in run 014.
 
 | Command | What it does | Time, memory |
 |---|---|---|
-| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 19 min 45 s at nice 19 beside run 014 (fe8a43e), 23 min 32 s alone (add0caf), 9 GB |
+| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 23 min 52 s alone (44dc3cf), 19 min 45 s at nice 19 beside run 014 (fe8a43e), 9 GB |
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail) and `signoff run --early` on the legalized global placement | as above |
 | `make signoff THREADS=10` | the whole build from synthesis to GDS into build/flow (detailed route at most 6 threads), then `signoff run signoff/txnc.toml -j 10` beside the project's routed checks (with the ECO's spoiled report), skew schedule, scan shift simulation and four-state check | 3 h 17 min, 42.8 GB in detailed route: synthesis 7 min, floorplan 3, placement 20, clock tree 13, global route 13, detailed route 100, ECO and final report 5, GDS 7, sign-off 30 |
 | `make place`, `make grt`, `make gds` | the flow up to placement, global route or GDS alone | as in the row above |
