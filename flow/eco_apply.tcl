@@ -873,7 +873,11 @@ if {[info exists ::env(TXNC_ECO_MOVE)] && [file exists $::env(TXNC_ECO_MOVE)]} {
   }
   puts "eco: [llength $named] cells named by the last route are moved"
 }
-for {set round 1} {$round <= 40} {incr round} {
+# Each round blocks the sites just left, so a cell that the legalizer
+# keeps putting under held wiring gets a new place each time; on run 015's
+# inputs the last cell needed 39 rounds, hence the limit of 100. The loop
+# ends as soon as no cell is left, so a higher limit changes no result.
+for {set round 1} {$round <= 100} {incr round} {
   set blocked [blocked_cells $::eco_cells $held_bins $m2_tracks $bin $reach $along]
   if {$round == 1} {
     set blocked [lsort -unique [concat $blocked $named]]
