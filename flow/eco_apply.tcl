@@ -180,6 +180,43 @@ proc eco_gate_ahead {master path cone} {
 source $::env(TXNC_ECO_SCRIPT)
 puts "eco: [dict size $::eco_cells] cells created, [dict size $::eco_flops] of them registers"
 
+# The base keeps its module hierarchy as module instances, and OpenSTA
+# resolves a name such as u_apb/x through them. A new cell whose name
+# starts with an instance path that the base lacks (u_clip_events, a new
+# instance of txnc_event_sync) is not found by OpenSTA's SPEF reader, which
+# then drops its pins' parasitics (STA-1650 in run 015's flow sessions).
+# Each missing level gets an empty module shell (module txnc_eco$txnc.PATH)
+# and its instance. The cells stay in the top module, like the ECO's cells
+# under base instances, so no module port is needed and the flat netlist is
+# unchanged.
+proc eco_module_path {path} {
+  set block [ord::get_db_block]
+  set parent [$block getTopModule]
+  set prefix {}
+  foreach level [split $path /] {
+    set prefix [expr {$prefix eq {} ? $level : "$prefix/$level"}]
+    set modinst [$parent findModInst $level]
+    if {$modinst eq "NULL"} {
+      set module [odb::dbModule_create $block "txnc_eco\$txnc.[string map {/ .} $prefix]"]
+      if {$module eq "NULL"} {
+        error "eco: module shell for $prefix not created"
+      }
+      set modinst [odb::dbModInst_create $parent $module $level]
+      puts "eco: module instance $prefix created"
+      incr ::eco_shells
+    }
+    set parent [$modinst getMaster]
+  }
+}
+set ::eco_shells 0
+foreach name [lsort [dict keys $::eco_cells]] {
+  set path [file dirname [string map {\\ {}} $name]]
+  if {$path ne "."} {
+    eco_module_path $path
+  }
+}
+puts "eco: $::eco_shells module instances created for new instance paths"
+
 # ------------------------------------------------------------------------------
 # Placement targets
 # ------------------------------------------------------------------------------
