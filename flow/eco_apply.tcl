@@ -672,19 +672,12 @@ set m2_spacing [$m2 getSpacing]
 set m2_tracks [lsort -integer -unique [[$block findTrackGrid $m2] getGridY]]
 set bin 2000
 
-# Held M2 wires and via landings near the new cells, from the wires of the
-# untouched nets whose box reaches one
-set cell_bins {}
-dict for {name inst} $::eco_cells {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin - 1}]} {$bx <= [$box xMax] / $bin + 1} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin - 1}]} {$by <= [$box yMax] / $bin + 1} {incr by} {
-      dict set cell_bins $bx,$by 1
-    }
-  }
-}
-
-proc held_shapes {block touched cell_bins bin} {
+# Held M1 and M2 wires and via landings, from the wires of every untouched
+# net. Run 016's first apply collected only the nets whose pins came near
+# the new cells' first places; the cells then moved up to 39 rounds away
+# from them, and three of them came to rest under held wires that had not
+# been collected (lvs found the same 4 shorts as in run 015).
+proc held_shapes {block touched} {
   set m2 [[ord::get_db_tech] findLayer M2]
   set m1 [[ord::get_db_tech] findLayer M1]
   set shapes {}
@@ -693,20 +686,6 @@ proc held_shapes {block touched cell_bins bin} {
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    # The pins' box, one bin wider for wires that leave it
-    set box [$net getTermBBox]
-    set near 0
-    for {set bx [expr {[$box xMin] / $bin - 1}]} {$bx <= [$box xMax] / $bin + 1 && !$near} {incr bx} {
-      for {set by [expr {[$box yMin] / $bin - 1}]} {$by <= [$box yMax] / $bin + 1} {incr by} {
-        if {[dict exists $cell_bins $bx,$by]} {
-          set near 1
-          break
-        }
-      }
-    }
-    if {!$near} {
       continue
     }
     set rule "NULL"
@@ -758,10 +737,69 @@ proc held_shapes {block touched cell_bins bin} {
       }
     }
   }
+
+  # Patches (RECT in DEF: a box around a path's last point, mostly the
+  # router's minimum-area extensions) are read from a DEF of the same
+  # database, since the wire decoder's getRect takes reference arguments
+  # that Tcl cannot pass. Run 016's first apply left them out, and three
+  # new cells came to rest under M2 patches of base nets. Every RECT line
+  # of the NETS section must parse, or the script stops.
+  set def [file join $::env(RESULTS_DIR) 6_0_eco_held.def]
+  write_def $def
+  set channel [open $def r]
+  set in_nets 0
+  set net ""
+  set rects 0
+  set read 0
+  set scale 0
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units]} {
+        set scale [expr {double([$block getDbUnitsPerMicron]) / $units}]
+      }
+      if {[string match "NETS *" $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    }
+    if {[string first RECT $line] < 0} {
+      continue
+    }
+    incr rects
+    if {![regexp {^\s+(?:NEW|\+ ROUTED|\+ FIXED) (M\d+)(?: TAPER)? \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)\s*;?\s*$} \
+          $line -> layer x y dx1 dy1 dx2 dy2]} {
+      close $channel
+      error "eco: cannot read the patch of net $net: $line"
+    }
+    incr read
+    if {($layer ne "M1" && $layer ne "M2") || [dict exists $touched $net]} {
+      continue
+    }
+    set box [lmap v [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]] \
+      {expr {round($v * $scale)}}]
+    if {$layer eq "M2"} {
+      lappend shapes $box
+    } else {
+      lappend m1_shapes $box
+    }
+  }
+  close $channel
+  file delete $def
+  if {!$in_nets || $scale == 0 || $rects != $read} {
+    error "eco: DEF of the held wiring not read: units [expr {$scale != 0}], $read of $rects patches"
+  }
+  puts "eco: $read patches read from the DEF of the held wiring"
   return [list $shapes $m1_shapes]
 }
 
-lassign [held_shapes $block $touched $cell_bins $bin] held_shapes held_m1
+set started [clock seconds]
+lassign [held_shapes $block $touched] held_shapes held_m1
 set held_bins {}
 set m1_bins {}
 foreach shape $held_m1 {
@@ -780,7 +818,7 @@ foreach shape $held_shapes {
     }
   }
 }
-puts "eco: [llength $held_shapes] held M2 and [llength $held_m1] held M1 shapes near the new cells"
+puts "eco: [llength $held_shapes] held M2 and [llength $held_m1] held M1 shapes, [expr {[clock seconds] - $started}] s"
 
 # A track over a pin is free when no held M2 shape comes within a landing
 # and a spacing of the pin along it
@@ -912,9 +950,10 @@ if {[info exists ::env(TXNC_ECO_MOVE)] && [file exists $::env(TXNC_ECO_MOVE)]} {
 }
 # Each round blocks the sites just left, so a cell that the legalizer
 # keeps putting under held wiring gets a new place each time; on run 015's
-# inputs the last cell needed 39 rounds, hence the limit of 100. The loop
+# inputs the last cell needed 39 rounds, and 89 once patches were held, hence
+# the limit of 400 (about 3 s a round). The loop
 # ends as soon as no cell is left, so a higher limit changes no result.
-for {set round 1} {$round <= 100} {incr round} {
+for {set round 1} {$round <= 400} {incr round} {
   set blocked [blocked_cells $::eco_cells $held_bins $m2_tracks $bin $reach $along]
   if {$round == 1} {
     set blocked [lsort -unique [concat $blocked $named]]
