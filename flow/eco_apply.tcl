@@ -634,24 +634,28 @@ check_placement -verbose
 
 # Touched nets: every net of a new cell, and every net that gained or lost
 # a base pin. They lose their wires, so that only they are routed again.
-set pins_after [pin_nets $block]
-set touched {}
-dict for {pin name} $pins_after {
-  if {![dict exists $pins_before $pin] || [dict get $pins_before $pin] ne $name} {
-    dict set touched $name 1
+proc touched_nets {block pins_before} {
+  set pins_after [pin_nets $block]
+  set touched {}
+  dict for {pin name} $pins_after {
+    if {![dict exists $pins_before $pin] || [dict get $pins_before $pin] ne $name} {
+      dict set touched $name 1
+    }
   }
-}
-dict for {pin name} $pins_before {
-  if {![dict exists $pins_after $pin] || [dict get $pins_after $pin] ne $name} {
-    dict set touched $name 1
+  dict for {pin name} $pins_before {
+    if {![dict exists $pins_after $pin] || [dict get $pins_after $pin] ne $name} {
+      dict set touched $name 1
+    }
   }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    dict unset touched $name
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      dict unset touched $name
+    }
   }
+  return $touched
 }
+set touched [touched_nets $block $pins_before]
 
 # ------------------------------------------------------------------------------
 # Free M2 over every pin of a new cell
@@ -953,38 +957,109 @@ if {[info exists ::env(TXNC_ECO_MOVE)] && [file exists $::env(TXNC_ECO_MOVE)]} {
 # inputs the last cell needed 39 rounds, and 89 once patches were held, hence
 # the limit of 400 (about 3 s a round). The loop
 # ends as soon as no cell is left, so a higher limit changes no result.
-for {set round 1} {$round <= 400} {incr round} {
-  set blocked [blocked_cells $::eco_cells $held_bins $m2_tracks $bin $reach $along]
-  if {$round == 1} {
-    set blocked [lsort -unique [concat $blocked $named]]
+# The blockages stay until every pass has ended, so that a later pass puts
+# no cell back on a site that an earlier one left.
+proc access_rounds {named} {
+  global block held_bins m2_tracks bin reach along moves blockages
+  for {set round 1} {$round <= 400} {incr round} {
+    set blocked [blocked_cells $::eco_cells $held_bins $m2_tracks $bin $reach $along]
+    if {$round == 1} {
+      set blocked [lsort -unique [concat $blocked $named]]
+    }
+    puts "eco: access round $round, [llength $blocked] new cells without free M2 over a pin"
+    if {[llength $blocked] == 0} {
+      break
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    foreach inst $blocked {
+      set box [$inst getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $inst setPlacementStatus PLACED
+      incr moves
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::eco_cells [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
   }
-  puts "eco: access round $round, [llength $blocked] new cells without free M2 over a pin"
-  if {[llength $blocked] == 0} {
+  if {[llength $blocked] > 0} {
+    error "eco: [llength $blocked] new cells still have a pin under held M2: [lmap inst $blocked {$inst getName}]"
+  }
+}
+
+# Moves stretch the new nets: in run 016 the access rounds took
+# u_clip_events/pending 33 um from its first place, and sign-off read 8
+# pins over the 320 ps slew limit on its output net and on the base scan
+# net into it, which the repair before the moves had not seen. So slew,
+# capacitance and fanout are repaired again after the moves, with a 20%
+# margin for the placement estimate, on the new nets and on the base nets
+# that the ECO touched (those are routed again anyway). The base drivers of
+# those nets are dont_touch here, so that no base cell is resized; the
+# check below stops on any that changed. Cells that the repair adds go through the access
+# rounds in turn, up to three passes.
+proc repair_after_moves {pass} {
+  global block touched
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $::eco_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  # Only the base drivers of the nets under repair are dont_touch: a
+  # dont_touch load stops the buffer insertion (RSZ-3006), and repair
+  # resizes drivers alone
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $::eco_cells [[$iterm getInst] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set before [llength [$block getInsts]]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $::eco_base [$inst getName]] && ![dict exists $::eco_cells [$inst getName]]} {
+      dict set ::eco_cells [$inst getName] $inst
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "eco: repair pass $pass after the moves added $added cells ([expr {[llength [$block getInsts]] - $before}] new instances)"
+  if {$added > 0} {
+    detailed_placement
+  }
+  return $added
+}
+
+access_rounds $named
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {[repair_after_moves $pass] == 0} {
     break
   }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  foreach inst $blocked {
-    set box [$inst getBBox]
-    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    $inst setPlacementStatus PLACED
-    incr moves
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::eco_cells [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  set touched [touched_nets $block $pins_before]
+  access_rounds {}
+}
+if {$pass > 3} {
+  error "eco: repair after the moves still adds cells after 3 passes"
 }
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
-}
-if {[llength $blocked] > 0} {
-  error "eco: [llength $blocked] new cells still have a pin under held M2: [lmap inst $blocked {$inst getName}]"
 }
 check_placement -verbose
 puts "eco: $moves moves for free M2 over the pins"
