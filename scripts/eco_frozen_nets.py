@@ -2,12 +2,13 @@
 # ==============================================================================
 # eco_frozen_nets.py : rerouted nets of the frozen check against the ECO
 # ==============================================================================
-"""Usage: eco_frozen_nets.py REPORT.json BASE_NETS.txt
+"""Usage: eco_frozen_nets.py REPORT.json TOUCHED_NETS.txt
 
-REPORT.json is the sign-off report of the ECO's configuration, BASE_NETS.txt
-the base nets whose wires the ECO removed (6_0_eco_nets_base.txt). The check
-passes when the frozen check ran and its nets_rerouted equals the length of
-the list, so that no other base net was routed again."""
+REPORT.json is the sign-off report of the ECO's configuration on the routed
+block, TOUCHED_NETS.txt the nets that the ECO routed (6_0_eco_nets.txt: the
+new nets and the base nets whose wires it removed). The check passes when
+the frozen check ran and its nets_rerouted equals the length of the list,
+so that no other net was routed again."""
 
 import json
 import sys
@@ -30,7 +31,7 @@ def main(argv):
         print(f"eco_frozen_nets: the frozen check did not run ({frozen['status']})")
         print("ECO_FROZEN_NETS FAIL")
         return 1
-    print(f"eco_frozen_nets: frozen check rerouted {rerouted} nets, the ECO touched {len(names)} base nets")
+    print(f"eco_frozen_nets: frozen check rerouted {rerouted} nets, the ECO touched {len(names)} nets")
     if rerouted != len(names):
         print("ECO_FROZEN_NETS FAIL")
         return 1

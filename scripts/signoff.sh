@@ -53,10 +53,12 @@ run_step scan_shift_rxc_clip env SCAN_BUILD=build/scan_rxc_clip bash scripts/sca
 run_step x_netlist_rxc_clip  env X_CHECK_BUILD=build/x_check_rxc_clip X_CHECK_SRC=build/eco/src bash scripts/x_check.sh netlist $eco_results/6_final.v
 wait "$base_pid" "$eco_pid"
 
-# The frozen check's rerouted nets against the ECO's own list, which a
-# spoiled list must fail
+# The frozen check's rerouted nets against the ECO's own list of touched
+# nets, which a spoiled list must fail. On the routed block the check counts
+# the new nets too (run 016: 484, the whole list); on the placed block of
+# run 015, before the route, it had counted the 133 base nets alone.
 frozen_nets() {
-  python3 scripts/eco_frozen_nets.py build/signoff/txnc-rxc_clip/report.json $eco_results/6_0_eco_nets_base.txt &&
+  python3 scripts/eco_frozen_nets.py build/signoff/txnc-rxc_clip/report.json $eco_results/6_0_eco_nets.txt &&
     ! python3 scripts/eco_frozen_nets.py build/signoff/txnc-rxc_clip/report.json tests/cases/eco_nets_base_spoiled.txt
 }
 run_step frozen_nets frozen_nets
