@@ -39,6 +39,10 @@ Run    Commit    Stage reached         WNS (ps)  TNS (ns)     Hold (ps)  Overflo
        (ECO)     014's block, one      (flow)    (flow)       (FF,                 4        cells
                  make signoff, lvs                            flow)                shorts
                  FAIL (4 shorts)
+016    b919ada   clean clone to GDS    +21.0     0            +12.5      0         0, 0     +351        -
+       (ECO)     and ECO, one make     (extr.)   (extr.)      (FF)                          cells
+                 signoff, slew FAIL
+                 (8 pins)
 =====  ========  ====================  ========  ===========  =========  ========  =======  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -83,6 +87,12 @@ Run 015 is release 1.1: the RXC_CLIP ECO of commit 27e03d5 on run 014's
 routed block, in the clone of run 014, by ``make signoff THREADS=10``
 (015_eco_rxc_clip.rst, RELEASE_1.1.rst). Its timing is that of flow/eco.tcl on the
 extracted block; sign-off's slack check passed.
+
+Run 016 is release 1.1 again, from a clean clone: one ``make signoff
+THREADS=10`` that built the base from synthesis (equal to run 014's in
+DEF), applied the ECO at b919ada and signed both off (016_release_1_1.rst,
+016_signoff_summary.txt). Release 1.0.1 passed again; release 1.1 failed
+signal slew. Its ECO trials in run 015's clone are in the same record.
 
 The skew schedule (skew_schedule.csv) has one row for each scheduled clock
 pin and group of paths that it serves: its planned offset, which the clock

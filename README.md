@@ -13,49 +13,53 @@ macros.
 
 ![Routed block of release 1.0.1: standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py; the picture of run 014 equals that of run 009)](runs/routed.png)
 
-**Status: release 1.1 adds interrupt cause 8, RXC_CLIP, by a functional ECO
-on the routed block of release 1.0.1 (run 015). Release 1.1 is not signed off: its layout check found 4 shorts between
-new cells and held base wiring, whose fix is committed but not yet run.**
-Release 1.1 is run 015: in the clean clone of run 014, whose base database
-that clone had built from synthesis by `make signoff` at commit fe8a43e,
-one `make signoff THREADS=10` at commit 27e03d5 built the ECO's stages and
-signed off both releases. The ECO adds 351 cells and moves none of the base;
-only the 484 nets that it touched were routed again, with 0 router markers
-in 14.6 min at a peak of 17.6 GB (runs/015_eco_rxc_clip.rst,
-runs/RELEASE_1.1.rst). The router's 554 markers on the unchanged block come
-from its reading of tapered clock pin stubs at the clock rule's double
-spacing, so the ECO route holds every untouched net as fixed wiring.
-Release 1.0.1 is run 014 (one `make signoff THREADS=10` in a clean clone
-at commit fe8a43e, `SIGNOFF PASS`, and `SIGNOFF PASS` under the release
-bars; runs/RELEASE_1.0.1.rst). Release 1.0 (run 010, commit 145037e)
-stays on record.
+**Status: release 1.1 adds interrupt cause 8, RXC_CLIP, by a functional
+ECO on the routed block of release 1.0.1. Release 1.1 is not signed off:
+its latest build (run 016) fails the electrical check on signal slew at 8
+pins of two nets, 0.3634 ns worst against 0.32 ns. The fix (commit 8d07e3b)
+is committed and was tried in run 015's clone, but not signed off.**
+Run 016 is one `make signoff THREADS=10` in a clean clone (made at
+7a8c977, fast-forwarded to b919ada before its ECO stages began; only the
+ECO's apply script differs). It rebuilt the base from synthesis, equal to
+run 014's line for line in DEF, signed it off again (`SIGNOFF PASS txnc`),
+applied the ECO and routed only the 484 nets that it touched, with 0
+router markers in 817 s at a peak of 18.6 GB. The 4 shorts of run 015 are
+gone (lvs: 0 shorts), and 26 checks of release 1.1 pass
+(runs/016_release_1_1.rst, runs/RELEASE_1.1.rst). The router's 554
+markers on the unchanged block come from its reading of tapered clock pin
+stubs at the clock rule's double spacing, so the ECO route holds every
+untouched net as fixed wiring (runs/015_eco_rxc_clip.rst). Release 1.0.1 is
+run 014 (one `make signoff THREADS=10` in a clean clone at commit fe8a43e,
+`SIGNOFF PASS`, and `SIGNOFF PASS` under the release bars;
+runs/RELEASE_1.0.1.rst). Release 1.0 (run 010, commit 145037e) stays on
+record.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Run 015 is
-release 1.1: the ECO of commit 27e03d5 on run 014's routed block, signed
-off by `make signoff THREADS=10` in the clean clone of run 014. Run 014 is
-release 1.0.1, built in that clone at commit fe8a43e (RTL of 8c0cc84).
-runs/README.rst lists every run.
+Each figure names the commit and the run that produced it. Run 016 is
+the latest build of release 1.1, from a clean clone (the ECO stages at
+b919ada on a base built from synthesis there). Run 014 is release 1.0.1,
+built in a clean clone at commit fe8a43e (RTL of 8c0cc84); run 016 rebuilt
+it with the same result. runs/README.rst lists every run.
 
-| Target | Specification | Release 1.1, run 015 (27e03d5) | Release 1.0.1, run 014 (fe8a43e) |
+| Target | Specification | Release 1.1, run 016 (b919ada), not signed off | Release 1.0.1, run 014 (fe8a43e) |
 |---|---|---|---|
-| Clock, routed | no setup or hold violation, both modes, SS to FF | slack 42 of 42 items; flow setup +21.0 ps at SS, hold +5.6 ps at FF | setup +21.0 ps at SS; hold +14.3 ps at FF |
+| Clock, routed | no setup or hold violation, both modes, SS to FF | slack 42 of 42: setup +21.0 ps at SS, hold +12.5 ps at FF | setup +21.0 ps at SS; hold +14.3 ps at FF (run 016 the same) |
+| Signal slew | at most 320 ps | **FAIL: 8 pins over, 363.4 ps worst** (fix 8d07e3b not signed off) | 13 of 13 |
 | Testbench | every run passes, under 40 s | 18 of 18 items, with test=clip (7 parts) | 18 of 18 items |
-| Equivalence | final netlist against the synthesized netlist of its RTL | equiv 6 of 6 (rtl not ended at landing) | equiv 6 of 6; rtl 6 of 6 |
-| Coverage | 90% of lines and branches | 7 of 7 items | 7 of 7 items (99.8%, 99.8%) |
-| Frozen base | ports, placement, pins, pin order, outline of release 1.0.1 | frozen 5 of 5; 351 cells added, 0 removed, resized or moved; 133 base nets rerouted, equal to the ECO's list (earlier run on the placed block) | - |
-| ECO route | touched nets alone, 0 markers, well under an hour | 484 nets, 0 markers, 14.6 min, 17.6 GB at 6 threads (second round) | - |
+| Equivalence | final netlist against the synthesized netlist of its RTL | equiv 6 of 6 (16,781 registers); rtl 6 of 6 | equiv 6 of 6; rtl 6 of 6 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.886%, 99.89%; 28 of 30, 17 of 20 | 99.8%, 99.8%; 28 of 30, 17 of 20 |
+| Frozen base | ports, placement, pins, pin order, outline of release 1.0.1 | frozen 5 of 5; 351 cells added, 0 removed, resized or moved; nets_rerouted 484, equal to the ECO's touched list | - |
+| ECO route | touched nets alone, 0 markers, well under an hour | 484 nets, 0 markers, 817 s, 18.6 GB at 6 threads (second round) | - |
 | clk_core insertion delay, skew | at most 350 ps; 80 ps | 302.7 ps, skew 44.5 ps (check_routed) | 302.5 ps, skew 44.3 ps |
 | Skew schedule | offsets within 15 ps of plan | pass | 4 of 4 within 8.8 ps |
 | Crossings | every crossing listed | 13 of 13 items | pass |
-| Signal slew | at most 320 ps | electrical 13 of 13 | 13 of 13 |
-| Static IR drop | within 3% per rail | ir 2 of 2 | 2.84% VDD, 2.35% VSS |
-| LVS | layout matches netlist | **FAIL: 4 shorts** at new cells | pass |
-| Scan | chains of one clock differ by one flop at most | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation not ended at landing | pass |
-| Four-state check | no control output unknown after reset | not ended at landing | fails on rxc_i, rxc_q (pessimism, open) |
-| Hand-off views | read-back check passes | not run | 124 of 124 within 0.01 ps |
-| CI time | about 20 minutes | 20 min 6 s, 7 of 7 steps, fresh clone of b9d53b8 with an empty HOME, at nice 19 beside run 015 | 23 min 52 s alone (44dc3cf) |
+| Static IR drop | within 3% per rail | 2.84% VDD, 2.35% VSS | 2.84% VDD, 2.35% VSS |
+| LVS | layout matches netlist | 0 shorts (the stale pending row failed, since removed) | pass |
+| Scan | chains of one clock differ by one flop at most | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 | pass |
+| Four-state check | no control output unknown after reset | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism, open) | fails on rxc_i, rxc_q (266 of 1,140; pessimism, open) |
+| Hand-off views | read-back check passes | 0 of 124 outside 5.0 ps (views of the block that is not signed off) | 124 of 124 within 0.01 ps |
+| CI time | about 20 minutes | 17 min 22 s, 7 of 7 steps, fresh clone of b919ada with an empty HOME, at nice 19 beside run 016 | 23 min 52 s alone (44dc3cf) |
 
 ## Closed and open
 
@@ -94,19 +98,16 @@ Closed:
 
 Open (signoff/pending lists the sign-off items):
 
-- Release 1.1 is not signed off: lvs found 4 shorts between new cells and
-  held base wiring that the router cannot see (two fixed shapes, or a
-  held wire against a cell's own metal). flow/eco_apply.tcl now also moves
-  such cells; that fix was not routed or signed off
-  (runs/RELEASE_1.1.rst). The rest of run 015's sign-off, its scan shift
-  and four-state steps, `make eco-paths` (it stopped on a missing
-  platform derate file) and `make handoff-eco` had not ended or were not
-  run at landing.
-- Cells of u_clip_events carry a name prefix with no module instance in the
-  base's hierarchy, so OpenSTA sessions that read the module tree did not
-  find 2,502 SPEF entries of their nets.
-- The four-state check on release 1.0.1's routed netlist fails, so `make
-  signoff` ends with a project step failed: rxc_i and rxc_q are unknown in
+- Release 1.1 is not signed off: run 016 fails signal slew (8 pins on the
+  output net of the new flop u_clip_events/pending and the base scan net
+  into it), because the apply step's moves for free M2 stretched nets that
+  it had repaired before the moves. Commit 8d07e3b repairs again after the
+  moves; its trial is in runs/016_release_1_1.rst, section 5. Release 1.1
+  then needs a sign-off run with `--record`, the rows committed, and
+  `signoff run --release` with its own --out, from a clean clone.
+- `make eco-paths` was not run to the end.
+- The four-state check on release 1.0.1's routed netlist fails (and on
+  release 1.1's), so `make signoff` ends with a project step failed: rxc_i and rxc_q are unknown in
   266 of 1,140 checks. Bit 40 of the q sums of model lanes 1 and 2 stays
   unknown in the Icarus gate simulation, because their synthesized
   next-state gates do not mask the register's own unknown start value when
@@ -116,13 +117,17 @@ Open (signoff/pending lists the sign-off items):
   lane sums at reset is the likely remedy and needs a new netlist
   (Verification Plan, section 5).
 - The ECO's buffer repair for hold (flow/eco.tcl) still routes the whole
-  die; it was not needed in runs 014 and 015.
+  die; it was not needed in runs 014 to 016.
 - The size is 2.7 times the plan's 50,000 instances; the planned size was
   corrected with the function kept (run 001).
 - Synthesis merges the one-hot step registers of model lanes 0 and 1 into
   lane 2's (runs/013_rtl_points.txt).
 - One mutant of the new wiring survives an extra draw (Verification Plan,
   section 3.1).
+- The apply step's stop on an unparsed patch line of the held wiring's DEF
+  was not seen to fail on a bad input.
+- Each ECO route's first round leaves one marker at u_apb's new cells, and
+  the second round, with those cells moved, is clean (runs 015 and 016).
 
 ## Layout of the repository
 
@@ -150,18 +155,18 @@ make.
 ## Commands
 
 The commands are listed in the following table, with their time and memory
-on this machine (15 cores, 47 GB) in run 014.
+on this machine (15 cores, 47 GB) in runs 014 and 016.
 
 | Command | What it does | Time, memory |
 |---|---|---|
 | `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 23 min 52 s alone (44dc3cf), 19 min 45 s at nice 19 beside run 014 (fe8a43e), 9 GB |
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail) and `signoff run --early` on the legalized global placement | as above |
-| `make signoff THREADS=10` | the whole build of release 1.0.1 from synthesis to GDS into build/flow (detailed route at most 6 threads) and of release 1.1 on it into build/eco/flow, then `signoff run` of signoff/txnc.toml and signoff/txnc_rxc_clip.toml side by side beside the project's routed checks of both (with the ECO's spoiled report), skew schedule, scan shift simulation and four-state check | 3 h 17 min, 42.8 GB in detailed route: synthesis 7 min, floorplan 3, placement 20, clock tree 13, global route 13, detailed route 100, ECO and final report 5, GDS 7, sign-off 30 |
+| `make signoff THREADS=10` | the whole build of release 1.0.1 from synthesis to GDS into build/flow (detailed route at most 6 threads) and of release 1.1 on it into build/eco/flow, then `signoff run` of signoff/txnc.toml and signoff/txnc_rxc_clip.toml side by side beside the project's routed checks of both (with the ECO's spoiled report), skew schedule, scan shift simulation and four-state check | 4 h 40 min, 43.1 GB in the base's detailed route (run 016): base to GDS 2 h 43 min, ECO stages 61 min, both sign-offs and the project steps 55 min |
 | `make place`, `make grt`, `make gds` | release 1.0.1 alone: the flow up to placement, global route or GDS (the commands that build release 1.0.1, whose files the ECO leaves as they are) | as in the row above |
 | `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release` | the release bars on the built block | 32 min 18 s (run 014) |
-| `make eco THREADS=10` | release 1.1 on the base's routed database: patch, synthesis of the patched RTL, generator, apply, route rounds of the touched nets, splice, flavor-swap check and final report into build/eco/flow (`make eco-gds` adds the GDS) | run 015: apply 2.7 min, each route round 15 to 17 min at 6 threads with a peak of 17.6 GB, final report and GDS 10 min |
+| `make eco THREADS=10` | release 1.1 on the base's routed database: patch, synthesis of the patched RTL, generator, apply, route rounds of the touched nets, splice, flavor-swap check and final report into build/eco/flow (`make eco-gds` adds the GDS) | run 016: apply 7.5 min (9 min with the repair of 8d07e3b), each route round 13 to 14 min at 6 threads with a peak of 18.6 GB, final report and GDS about 15 min |
 | `make eco-paths` | slack of the paths into, from and through the new cells, per corner and mode, on the ECO's sign-off parasitics | not yet run to the end (section Open) |
-| `make handoff-eco THREADS=4` | the hand-off views of release 1.1 into build/handoff_rxc_clip | not yet run |
+| `make handoff-eco THREADS=4` | the hand-off views of release 1.1 into build/handoff_rxc_clip, after a sign-off run of signoff/txnc_rxc_clip.toml | 16 min 24 s at 4 threads (run 016) |
 | `make handoff THREADS=4` | GDS, LEF, a Liberty model and its early view per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check and its spoiled inputs | 18 min 36 s at 4 threads beside the release run (run 014), after a sign-off run, whose parasitics it copies, and before the next, which empties them |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
