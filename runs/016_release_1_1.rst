@@ -183,3 +183,9 @@ that is not signed off.
 
 CI: a fresh clone of b919ada with an empty HOME passed 7 of 7 steps in
 17 min 22 s, at nice 19 beside the release run.
+
+``make eco-paths`` on the same block crashed with signal 11 in its first
+session (slow corner, func), after OpenSTA found none of the new registers
+by the names of the ECO's cell list (STA-0349, its message showing the
+escapes of the brackets doubled). The cause was not traced, and the target
+gave no figure.
