@@ -189,3 +189,44 @@ session (slow corner, func), after OpenSTA found none of the new registers
 by the names of the ECO's cell list (STA-0349, its message showing the
 escapes of the brackets doubled). The cause was not traced, and the target
 gave no figure.
+
+5 Trial of the slew fix
+=======================
+
+Run 015's clone (base of run 014, whose DEF equals run 016's) took
+flow/eco_apply.tcl of commit 8d07e3b and ran ``make eco-gds THREADS=10``.
+A first version, with every base cell dont_touch, stopped in the repair
+with RSZ-3006: a dont_touch load pin takes no buffer ahead of it
+(ODB-1211). The committed version makes only the base drivers of the
+repaired nets dont_touch.
+
+- Apply: the first access rounds ended after 89 rounds, as in run 016.
+  The repair after the moves then found 3 slew misses and inserted 5
+  buffers on 3 nets (1 new cell resized). 6 more access rounds placed them,
+  and a second pass added nothing. 356 cells, 489 touched nets (133 base
+  nets), no base cell changed, 553 s.
+- Route: round 1 left the usual marker at u_apb's new cells. Round 2
+  routed 489 nets with 0 markers in 815 s at a peak of 18.5 GB; the splice
+  kept 135,764 other wired nets.
+- flow/eco.tcl on the extracted block: 0 pins over their slew limit,
+  setup +21.0 ps at SS, hold +5.6 ps at FF; no swap, no hold repair.
+- ``signoff run signoff/txnc_rxc_clip.toml --only electrical,frozen,slack``
+  (own --out): electrical 13 of 13 (slew at SS 0 pins over, worst
+  u_core_regs/_2132_/B2 0.3112 ns), slack 42 of 42 (setup +21.0 ps, hold
+  +12.5 ps), frozen 5 of 5 (cells_added 356, cells_removed 0,
+  cells_resized 0, cells_moved 0, nets_rerouted 489, equal to the touched
+  list). ``SIGNOFF PARTIAL``: the other checks were not run on this trial.
+
+6 What went unchecked
+=====================
+
+- Release 1.1 with the fix of 8d07e3b was not built from a clean clone nor
+  given a full sign-off run, and ``--release`` was not run for it.
+- The trial's base came from run 014's clone; run 016 showed that base
+  equal in DEF to one rebuilt from synthesis.
+- The apply step's stop on an unparsed patch line was not seen to fail on a
+  bad input.
+- The fourth short of run 015 (net10552, a scan enable net) was not traced
+  to a patch; it was gone in run 016.
+- The DRT-1231 path of the route (a new cell blocking a neighbour's pin
+  access) was not met.
