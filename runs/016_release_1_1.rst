@@ -215,7 +215,8 @@ repaired nets dont_touch.
   u_core_regs/_2132_/B2 0.3112 ns), slack 42 of 42 (setup +21.0 ps, hold
   +12.5 ps), frozen 5 of 5 (cells_added 356, cells_removed 0,
   cells_resized 0, cells_moved 0, nets_rerouted 489, equal to the touched
-  list). ``SIGNOFF PARTIAL``: the other checks were not run on this trial.
+  list), and ``--only lvs`` (own --out) passed 7 of 7 with 0 shorts.
+  ``SIGNOFF PARTIAL``: the other checks were not run on this trial.
 
 6 What went unchecked
 =====================

@@ -10,7 +10,7 @@ Release 1.1 is not signed off. Run 016's sign-off of the ECO'd block
 failed the electrical check on signal slew (8 pins on 2 nets, worst
 0.3634 ns against 0.32 ns at SS). The apply step's repair after its moves
 (commit 8d07e3b) is the fix: in a trial on run 014's base it passed
-electrical, slack and frozen, without a full sign-off run (section 3). The base stays release 1.0.1, which passed again
+electrical, slack, frozen and lvs, without a full sign-off run (section 3). The base stays release 1.0.1, which passed again
 in the same run.
 
 1 How it was built
@@ -39,7 +39,8 @@ See runs/016_release_1_1.rst, section 4, for the checks as printed.
 
 - Electrical (signal slew) of release 1.1 fails in run 016. The fix of
   commit 8d07e3b was applied and routed in run 015's clone, where
-  electrical 13 of 13, slack 42 of 42 and frozen 5 of 5 passed
+  electrical 13 of 13, slack 42 of 42, frozen 5 of 5 and lvs 7 of 7
+  passed
   (runs/016_release_1_1.rst, section 5); no full sign-off run was made of
   it.
 - ``signoff run --release`` of release 1.1 was not run, since the first

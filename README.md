@@ -18,7 +18,7 @@ ECO on the routed block of release 1.0.1. Release 1.1 is not signed off:
 its latest build (run 016) fails the electrical check on signal slew at 8
 pins of two nets, 0.3634 ns worst against 0.32 ns. The fix (commit 8d07e3b,
 repair after the apply step's moves) passed electrical 13 of 13, slack 42
-of 42 and frozen 5 of 5 in a trial on run 014's base, without a full
+of 42, frozen 5 of 5 and lvs 7 of 7 in a trial on run 014's base, without a full
 sign-off run.**
 Run 016 is one `make signoff THREADS=10` in a clean clone (made at
 7a8c977, fast-forwarded to b919ada before its ECO stages began; only the
@@ -105,7 +105,7 @@ Open (signoff/pending lists the sign-off items):
   into it), because the apply step's moves for free M2 stretched nets that
   it had repaired before the moves. Commit 8d07e3b repairs again after the
   moves; in its trial (runs/016_release_1_1.rst, section 5) electrical,
-  slack and frozen passed, with 356 cells and 489 rerouted nets. Release
+  slack, frozen and lvs passed, with 356 cells and 489 rerouted nets. Release
   1.1 still needs a clean-clone `make signoff` with that commit (its first
   ECO sign-off writes the record rows), the rows committed, and `signoff
   run --release` with its own --out.
