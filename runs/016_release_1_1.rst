@@ -182,7 +182,8 @@ model figures lay outside 5.0 ps of flat timing. Those views are of a block
 that is not signed off.
 
 CI: a fresh clone of b919ada with an empty HOME passed 7 of 7 steps in
-17 min 22 s, at nice 19 beside the release run.
+17 min 22 s, at nice 19 beside the release run, and a fresh clone of
+4645763 (the fixes of 8d07e3b and 34e4bd6) passed 7 of 7 in 17 min 16 s.
 
 ``make eco-paths`` on the same block crashed with signal 11 in its first
 session (slow corner, func), after OpenSTA found none of the new registers

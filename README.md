@@ -61,7 +61,7 @@ it with the same result. runs/README.rst lists every run.
 | Scan | chains of one clock differ by one flop at most | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 | pass |
 | Four-state check | no control output unknown after reset | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism, open) | fails on rxc_i, rxc_q (266 of 1,140; pessimism, open) |
 | Hand-off views | read-back check passes | 0 of 124 outside 5.0 ps (views of the block that is not signed off) | 124 of 124 within 0.01 ps |
-| CI time | about 20 minutes | 17 min 22 s, 7 of 7 steps, fresh clone of b919ada with an empty HOME, at nice 19 beside run 016 | 23 min 52 s alone (44dc3cf) |
+| CI time | about 20 minutes | 17 min 16 s, 7 of 7 steps, fresh clone of 4645763 with an empty HOME, at nice 19 (17 min 22 s at b919ada beside run 016) | 23 min 52 s alone (44dc3cf) |
 
 ## Closed and open
 
