@@ -128,7 +128,13 @@ PLACED = $(RESULTS)/3_3_place_gp_legal.odb
 ci:
 	bash scripts/ci.sh
 place-gp: $(PLACED)
-check: check-placed check-floorplan check-floorplan-bad
+check: check-placed check-floorplan check-floorplan-bad check-eco-patches
+
+# The ECO's patch reader (flow/eco_apply.tcl) on a DEF written here and on a
+# spoiled copy that it must refuse; tclsh only, no database
+.PHONY: check-eco-patches
+check-eco-patches:
+	tclsh scripts/test_eco_patches.tcl
 
 # The metrics report of global placement takes about two minutes and
 # nothing here reads it, so this rule skips it. The placement rule runs the
