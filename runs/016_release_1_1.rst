@@ -227,8 +227,54 @@ repaired nets dont_touch.
 - The trial's base came from run 014's clone; run 016 showed that base
   equal in DEF to one rebuilt from synthesis.
 - The apply step's stop on an unparsed patch line was not seen to fail on a
-  bad input.
+  bad input in a run of the step; ``make check-eco-patches`` (commit
+  e96ecb8) now runs the reader itself on a spoiled DEF (section 7).
 - The fourth short of run 015 (net10552, a scan enable net) was not traced
   to a patch; it was gone in run 016.
 - The DRT-1231 path of the route (a new cell blocking a neighbour's pin
   access) was not met.
+
+7 Slack of the ECO's paths, after the fix of make eco-paths
+============================================================
+
+Two faults of scripts/eco_paths.tcl made the crash of section 4, found in
+sessions of OpenROAD on run 016's block (in its clone) and its sign-off
+parasitics:
+
+- The cell names went to get_cells wrapped by ``[list]``. The five names
+  with escaped brackets (``u_clip_events/release_delay\[2\]$_SDFF_PP1_``)
+  then matched nothing, which STA-0349 reported; passed as they stand, each
+  matches one cell. The script now stops if a name matches other than one
+  cell, or a register has other than one D pin.
+- With every name found, the session still ended with signal 11: a min
+  search (``find_timing_paths -path_delay min``) made while the path objects
+  of the max search on the same pins were still held. The min searches
+  alone returned for all 15 register inputs. The script now searches one pin
+  at a time and reads each search's slack and endpoint before the next.
+
+``make eco-paths THREADS=4`` with those changes then ran on run 016's
+block in 420 s and passed (ps, worst of each class, the sign-off SPEF of
+each corner):
+
+======  =====  ====================  =====  =====  ==========================================
+corner  mode   class                 setup  hold   worst setup endpoint
+======  =====  ====================  =====  =====  ==========================================
+slow    func   into new registers    258.3   70.8  u_datapath/u_cancel/clip$_SDFF_PP0_/D
+slow    func   from new registers    401.0   70.8  u_clip_events/pending$_SDFF_PP0_/D
+slow    func   through gates ahead   358.9  173.7  u_apb/apb_prdata[8]$_SDFF_PP0_/D
+slow    shift  into new registers    575.5   70.8  u_clip_events/cause_set$_SDFF_PN0_/D
+slow    shift  from new registers    575.5   70.8  u_clip_events/cause_set$_SDFF_PN0_/D
+slow    shift  through gates ahead   358.9  173.7  u_apb/apb_prdata[8]$_SDFF_PP0_/D
+fast    func   into new registers    563.6   28.0  u_datapath/u_cancel/clip$_SDFF_PP0_/D
+fast    func   from new registers    664.6   28.0  u_clip_events/pending$_SDFF_PP0_/D
+fast    func   through gates ahead   646.3   77.5  u_apb/apb_prdata[8]$_SDFF_PP0_/D
+fast    shift  into new registers    737.3   28.0  u_clip_events/cause_set$_SDFF_PN0_/D
+fast    shift  from new registers    737.3   28.0  u_clip_events/cause_set$_SDFF_PN0_/D
+fast    shift  through gates ahead   646.3   77.5  u_apb/apb_prdata[8]$_SDFF_PP0_/D
+======  =====  ====================  =====  =====  ==========================================
+
+Each class of new registers has 15 pins and the gates ahead 2. In every
+session one register input had no setup or no hold path: the first stage
+of the request synchronizer, whose input comes from clk_core. These are the
+figures of run 016's block, which fails signal slew and is not signed off;
+the block of the slew fix has not been measured by this target.

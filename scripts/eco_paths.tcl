@@ -38,11 +38,28 @@ dict for {name one} $new_cells {
     error "eco_paths: cell $name not found"
   }
   set master [[$inst getMaster] getName]
+  # The name goes to get_cells as it stands: wrapped by [list], a name with
+  # escaped brackets (u_clip_events/release_delay\[2\]$_SDFF_PP1_) matched
+  # nothing, and find_timing_paths on the empty pin list that followed ended
+  # the session with signal 11 (run 016).
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    error "eco_paths: cell $name is in the database but matched [llength $cell] timing cells"
+  }
   if {[string match SDFH* $master] || [string match DFF* $master]} {
-    lappend into [get_pins -of_objects [get_cells [list $name]] -filter "direction == input && name == D"]
-    lappend from [get_pins -of_objects [get_cells [list $name]] -filter "direction == output"]
+    set d [get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
+    set q [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $d] != 1 || [llength $q] < 1} {
+      error "eco_paths: register $name ($master) has [llength $d] D pins and [llength $q] outputs"
+    }
+    lappend into {*}$d
+    lappend from {*}$q
   } elseif {[string match */eco_ahead* $name]} {
-    lappend ahead [get_pins -of_objects [get_cells [list $name]] -filter "direction == output"]
+    set q [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $q] < 1} {
+      error "eco_paths: gate $name ($master) has no output pin"
+    }
+    lappend ahead {*}$q
   }
 }
 
@@ -50,22 +67,44 @@ set out [open $::env(TXNC_OUT) w]
 puts $out [format "%-6s %-10s %-34s %10s %10s  %s" corner mode class setup_ps hold_ps worst_setup_endpoint]
 set mode [file rootname [file tail $::env(TXNC_SDC)]]
 set failed 0
+# Paths are found one pin at a time, and each search's slack and endpoint
+# are read before the next search. Run 016's block crashed OpenROAD with
+# signal 11 in a min search made while the path objects of a max search were
+# still held. A pin without a path of one kind (the first stage of a
+# synchronizer has no hold check) is counted, and a class without any path
+# fails.
 foreach {class pins option} [list "into new registers" $into -to "from new registers" $from -through \
                                  "through gates ahead" $ahead -through] {
-  set paths_max [find_timing_paths {*}[list $option $pins] -path_delay max -group_path_count 1]
-  set paths_min [find_timing_paths {*}[list $option $pins] -path_delay min -group_path_count 1]
-  if {[llength $paths_max] == 0 || [llength $paths_min] == 0} {
-    puts $out [format "%-6s %-10s %-34s  no path" $corner $mode $class]
+  set worst_max {}
+  set worst_min {}
+  set without 0
+  foreach pin $pins {
+    set found 0
+    foreach delay {max min} {
+      set paths [find_timing_paths $option $pin -path_delay $delay -group_path_count 1]
+      foreach path $paths {
+        lappend worst_$delay [list [$path slack] [get_full_name [$path pin]]]
+      }
+      if {[llength $paths]} {
+        incr found
+      }
+      unset paths
+    }
+    if {$found < 2} {
+      incr without
+    }
+  }
+  if {[llength $worst_max] == 0 || [llength $worst_min] == 0} {
+    puts $out [format "%-6s %-10s %-34s  no path (%d pins)" $corner $mode $class [llength $pins]]
     incr failed
     continue
   }
-  set worst_max [lindex [lsort -real -index 0 [lmap path $paths_max {list [$path slack] [get_full_name [$path pin]]}]] 0]
-  set worst_min [lindex [lsort -real -index 0 [lmap path $paths_min {list [$path slack] [get_full_name [$path pin]]}]] 0]
-  lassign $worst_max setup_slack endpoint
-  lassign $worst_min hold_slack
+  lassign [lindex [lsort -real -index 0 $worst_max] 0] setup_slack endpoint
+  lassign [lindex [lsort -real -index 0 $worst_min] 0] hold_slack
   set setup_slack [sta::time_sta_ui $setup_slack]
   set hold_slack [sta::time_sta_ui $hold_slack]
-  puts $out [format "%-6s %-10s %-34s %10.1f %10.1f  %s" $corner $mode $class $setup_slack $hold_slack $endpoint]
+  puts $out [format "%-6s %-10s %-34s %10.1f %10.1f  %s (%d pins, %d without a setup or hold path)" \
+    $corner $mode $class $setup_slack $hold_slack $endpoint [llength $pins] $without]
   if {$setup_slack < 0 || $hold_slack < 0} {
     incr failed
   }

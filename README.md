@@ -109,10 +109,6 @@ Open (signoff/pending lists the sign-off items):
   1.1 still needs a clean-clone `make signoff` with that commit (its first
   ECO sign-off writes the record rows), the rows committed, and `signoff
   run --release` with its own --out.
-- `make eco-paths` crashed (signal 11) on run 016's block in its first
-  session, after OpenSTA found none of the new registers by the names of
-  the ECO's cell list (STA-0349); the cause was not traced, and it gave no
-  figure.
 - The four-state check on release 1.0.1's routed netlist fails (and on
   release 1.1's), so `make signoff` ends with a project step failed: rxc_i and rxc_q are unknown in
   266 of 1,140 checks. Bit 40 of the q sums of model lanes 1 and 2 stays
@@ -131,8 +127,6 @@ Open (signoff/pending lists the sign-off items):
   lane 2's (runs/013_rtl_points.txt).
 - One mutant of the new wiring survives an extra draw (Verification Plan,
   section 3.1).
-- The apply step's stop on an unparsed patch line of the held wiring's DEF
-  was not seen to fail on a bad input.
 - Each ECO route's first round leaves one marker at u_apb's new cells, and
   the second round, with those cells moved, is clean (runs 015 and 016).
 
@@ -172,7 +166,8 @@ on this machine (15 cores, 47 GB) in runs 014 and 016.
 | `make place`, `make grt`, `make gds` | release 1.0.1 alone: the flow up to placement, global route or GDS (the commands that build release 1.0.1, whose files the ECO leaves as they are) | as in the row above |
 | `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release` | the release bars on the built block | 32 min 18 s (run 014) |
 | `make eco THREADS=10` | release 1.1 on the base's routed database: patch, synthesis of the patched RTL, generator, apply, route rounds of the touched nets, splice, flavor-swap check and final report into build/eco/flow (`make eco-gds` adds the GDS) | run 016: apply 7.5 min (9 min with the repair of 8d07e3b), each route round 13 to 14 min at 6 threads with a peak of 18.6 GB, final report and GDS about 15 min |
-| `make eco-paths` | slack of the paths into, from and through the new cells, per corner and mode, on the ECO's sign-off parasitics | crashed in run 016 (section Open) |
+| `make eco-paths` | slack of the paths into, from and through the new cells, per corner and mode, on the ECO's sign-off parasitics | 420 s at 4 threads on run 016's block, with the fix of its crash (runs/016_release_1_1.rst, section 7) |
+| `make check-eco-patches` | the ECO apply step's reader of routed patches on a written DEF and on a spoiled copy that it must refuse (tclsh, part of `make check`) | under 1 s |
 | `make handoff-eco THREADS=4` | the hand-off views of release 1.1 into build/handoff_rxc_clip, after a sign-off run of signoff/txnc_rxc_clip.toml | 16 min 24 s at 4 threads (run 016) |
 | `make handoff THREADS=4` | GDS, LEF, a Liberty model and its early view per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check and its spoiled inputs | 18 min 36 s at 4 threads beside the release run (run 014), after a sign-off run, whose parasitics it copies, and before the next, which empties them |
 
