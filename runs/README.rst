@@ -43,6 +43,10 @@ Run    Commit    Stage reached         WNS (ps)  TNS (ns)     Hold (ps)  Overflo
        (ECO)     and ECO, one make     (extr.)   (extr.)      (FF)                          cells
                  signoff, slew FAIL
                  (8 pins)
+017    9760120   clean clone to GDS    +21.0     0            +12.5      0         0, 0     +356        18,849
+       (ECO)     and ECO, one make     (extr.)   (extr.)      (FF)                          cells       cells
+                 signoff, SIGNOFF
+                 PASS
 =====  ========  ====================  ========  ===========  =========  ========  =======  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -93,6 +97,12 @@ THREADS=10`` that built the base from synthesis (equal to run 014's in
 DEF), applied the ECO at b919ada and signed both off (016_release_1_1.rst,
 016_signoff_summary.txt). Release 1.0.1 passed again; release 1.1 failed
 signal slew. Its ECO trials in run 015's clone are in the same record.
+
+Run 017 is release 1.1 from a clean clone at 9760120, with the repair
+after the apply step's moves of 8d07e3b: one ``make signoff THREADS=10``
+from synthesis through the ECO to both sign-offs, each ``SIGNOFF PASS``,
+then the release bars and the hand-off views (017_release_1_1.rst,
+017_signoff_summary.txt, RELEASE_1.1.rst).
 
 The skew schedule (skew_schedule.csv) has one row for each scheduled clock
 pin and group of paths that it serves: its planned offset, which the clock

@@ -14,54 +14,50 @@ macros.
 ![Routed block of release 1.0.1: standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py; the picture of run 014 equals that of run 009)](runs/routed.png)
 
 **Status: release 1.1 adds interrupt cause 8, RXC_CLIP, by a functional
-ECO on the routed block of release 1.0.1. Release 1.1 is not signed off:
-its latest build (run 016) fails the electrical check on signal slew at 8
-pins of two nets, 0.3634 ns worst against 0.32 ns. The fix (commit 8d07e3b,
-repair after the apply step's moves) passed electrical 13 of 13, slack 42
-of 42, frozen 5 of 5 and lvs 7 of 7 in a trial on run 014's base, without a full
-sign-off run.**
-Run 016 is one `make signoff THREADS=10` in a clean clone (made at
-7a8c977, fast-forwarded to b919ada before its ECO stages began; only the
-ECO's apply script differs). It rebuilt the base from synthesis, equal to
-run 014's line for line in DEF, signed it off again (`SIGNOFF PASS txnc`),
-applied the ECO and routed only the 484 nets that it touched, with 0
-router markers in 817 s at a peak of 18.6 GB. The 4 shorts of run 015 are
-gone (lvs: 0 shorts), and 26 checks of release 1.1 pass
-(runs/016_release_1_1.rst, runs/RELEASE_1.1.rst). The router's 554
-markers on the unchanged block come from its reading of tapered clock pin
-stubs at the clock rule's double spacing, so the ECO route holds every
-untouched net as fixed wiring (runs/015_eco_rxc_clip.rst). Release 1.0.1 is
-run 014 (one `make signoff THREADS=10` in a clean clone at commit fe8a43e,
+ECO on the routed block of release 1.0.1, and is signed off: run 017, one
+`make signoff THREADS=10` in a clean clone at commit 9760120, gave
+`SIGNOFF PASS txnc-rxc_clip: 28 passed` and `SIGNOFF PASS txnc: 28
+passed`. Under the release bars (`--release`) it gave `SIGNOFF PASS txnc-rxc_clip: 29 passed`.**
+Run 017 rebuilt the base from synthesis (its final DEF equal to runs 014
+and 016), applied the ECO, adding 356 cells and removing, resizing or
+moving none, and routed only the 489 nets that it touched, with 0 router
+markers in 834 s at a peak of 18.4 GB (runs/017_release_1_1.rst,
+runs/RELEASE_1.1.rst). The router's 554 markers on the unchanged block
+come from its reading of tapered clock pin stubs at the clock rule's double
+spacing, so the ECO route holds every untouched net as fixed wiring
+(runs/015_eco_rxc_clip.rst); run 016's shorts and slew misses are mended
+by b919ada and 8d07e3b (runs/016_release_1_1.rst). Release 1.0.1 is run 014
+(one `make signoff THREADS=10` in a clean clone at commit fe8a43e,
 `SIGNOFF PASS`, and `SIGNOFF PASS` under the release bars;
 runs/RELEASE_1.0.1.rst). Release 1.0 (run 010, commit 145037e) stays on
 record.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Run 016 is
-the latest build of release 1.1, from a clean clone (the ECO stages at
-b919ada on a base built from synthesis there). Run 014 is release 1.0.1,
-built in a clean clone at commit fe8a43e (RTL of 8c0cc84); run 016 rebuilt
-it with the same result. runs/README.rst lists every run.
+Each figure names the commit and the run that produced it. Run 017 is
+release 1.1, from a clean clone at 9760120 (the base built from synthesis
+there, then the ECO). Run 014 is release 1.0.1, built in a clean clone at
+commit fe8a43e (RTL of 8c0cc84); runs 016 and 017 rebuilt it with the same
+result. runs/README.rst lists every run.
 
-| Target | Specification | Release 1.1, run 016 (b919ada), not signed off | Release 1.0.1, run 014 (fe8a43e) |
+| Target | Specification | Release 1.1, run 017 (9760120) | Release 1.0.1, run 014 (fe8a43e) |
 |---|---|---|---|
-| Clock, routed | no setup or hold violation, both modes, SS to FF | slack 42 of 42: setup +21.0 ps at SS, hold +12.5 ps at FF | setup +21.0 ps at SS; hold +14.3 ps at FF (run 016 the same) |
-| Signal slew | at most 320 ps | **FAIL: 8 pins over, 363.4 ps worst** (fix 8d07e3b not signed off) | 13 of 13 |
+| Clock, routed | no setup or hold violation, both modes, SS to FF | slack 42 of 42: setup +21.0 ps at SS, hold +12.5 ps at FF; new cells' paths at least +255.5 ps setup, +28.0 ps hold (`make eco-paths`) | setup +21.0 ps at SS; hold +14.3 ps at FF (run 016 the same) |
+| Signal slew | at most 320 ps | 13 of 13; 311.2 ps worst (run 016 failed at 8 pins before 8d07e3b) | 13 of 13 |
 | Testbench | every run passes, under 40 s | 18 of 18 items, with test=clip (7 parts) | 18 of 18 items |
 | Equivalence | final netlist against the synthesized netlist of its RTL | equiv 6 of 6 (16,781 registers); rtl 6 of 6 | equiv 6 of 6; rtl 6 of 6 |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.886%, 99.89%; 28 of 30, 17 of 20 | 99.8%, 99.8%; 28 of 30, 17 of 20 |
-| Frozen base | ports, placement, pins, pin order, outline of release 1.0.1 | frozen 5 of 5; 351 cells added, 0 removed, resized or moved; nets_rerouted 484, equal to the ECO's touched list | - |
-| ECO route | touched nets alone, 0 markers, well under an hour | 484 nets, 0 markers, 817 s, 18.6 GB at 6 threads (second round) | - |
+| Frozen base | ports, placement, pins, pin order, outline of release 1.0.1 | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; nets_rerouted 489, equal to the ECO's touched list | - |
+| ECO route | touched nets alone, 0 markers, well under an hour | 489 nets, 0 markers, 834 s, 18.4 GB at 6 threads (second round; the first left 1 marker) | - |
 | clk_core insertion delay, skew | at most 350 ps; 80 ps | 302.7 ps, skew 44.5 ps (check_routed) | 302.5 ps, skew 44.3 ps |
 | Skew schedule | offsets within 15 ps of plan | pass | 4 of 4 within 8.8 ps |
 | Crossings | every crossing listed | 13 of 13 items | pass |
 | Static IR drop | within 3% per rail | 2.84% VDD, 2.35% VSS | 2.84% VDD, 2.35% VSS |
-| LVS | layout matches netlist | 0 shorts (the stale pending row failed, since removed) | pass |
+| LVS | layout matches netlist | 7 of 7 | pass |
 | Scan | chains of one clock differ by one flop at most | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 | pass |
-| Four-state check | no control output unknown after reset | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism, open) | fails on rxc_i, rxc_q (266 of 1,140; pessimism, open) |
-| Hand-off views | read-back check passes | 0 of 124 outside 5.0 ps (views of the block that is not signed off) | 124 of 124 within 0.01 ps |
-| CI time | about 20 minutes | 17 min 16 s, 7 of 7 steps, fresh clone of 4645763 with an empty HOME, at nice 19 (17 min 22 s at b919ada beside run 016) | 23 min 52 s alone (44dc3cf) |
+| Four-state check | no control output unknown after reset | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism, open) | fails on rxc_i, rxc_q (266 of 1,140; pessimism, open; run 017 the same) |
+| Hand-off views | read-back check passes | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
+| CI time | about 20 minutes | 18 min 34 s, 7 of 7 steps, fresh clone of 9a0790f with an empty HOME, at nice 19 beside run 017 | 23 min 52 s alone (44dc3cf) |
 
 ## Closed and open
 
@@ -97,21 +93,19 @@ Closed:
   unchanged block is found (runs/015_eco_rxc_clip.rst, section 3).
 - CI in about 20 minutes (the flow stops at global placement), with the
   bench of release 1.1.
+- Release 1.1 from one `make signoff` in a clean clone (run 017), with
+  `SIGNOFF PASS txnc-rxc_clip` in it, `SIGNOFF PASS` under the release bars, and its hand-off views
+  with their read-back check (runs/RELEASE_1.1.rst). `make eco-paths` gives
+  the slack of the new cells' paths (mended in 9a0790f), and the apply
+  step's reader of routed patches is seen to refuse a spoiled DEF (`make
+  check-eco-patches`, e96ecb8).
 
 Open (signoff/pending lists the sign-off items):
 
-- Release 1.1 is not signed off: run 016 fails signal slew (8 pins on the
-  output net of the new flop u_clip_events/pending and the base scan net
-  into it), because the apply step's moves for free M2 stretched nets that
-  it had repaired before the moves. Commit 8d07e3b repairs again after the
-  moves; in its trial (runs/016_release_1_1.rst, section 5) electrical,
-  slack, frozen and lvs passed, with 356 cells and 489 rerouted nets. Release
-  1.1 still needs a clean-clone `make signoff` with that commit (its first
-  ECO sign-off writes the record rows), the rows committed, and `signoff
-  run --release` with its own --out.
 - The four-state check on release 1.0.1's routed netlist fails (and on
-  release 1.1's), so `make signoff` ends with a project step failed: rxc_i and rxc_q are unknown in
-  266 of 1,140 checks. Bit 40 of the q sums of model lanes 1 and 2 stays
+  release 1.1's), so `make signoff` ends with two project steps failed
+  (run 017): rxc_i and rxc_q are unknown in 266 of 1,140 checks (386 on
+  release 1.1). Bit 40 of the q sums of model lanes 1 and 2 stays
   unknown in the Icarus gate simulation, because their synthesized
   next-state gates do not mask the register's own unknown start value when
   the sum reloads. Every control output is known, the RTL run passes, and
@@ -120,7 +114,7 @@ Open (signoff/pending lists the sign-off items):
   lane sums at reset is the likely remedy and needs a new netlist
   (Verification Plan, section 5).
 - The ECO's buffer repair for hold (flow/eco.tcl) still routes the whole
-  die; it was not needed in runs 014 to 016.
+  die; it was not needed in runs 014 to 017.
 - The size is 2.7 times the plan's 50,000 instances; the planned size was
   corrected with the function kept (run 001).
 - Synthesis merges the one-hot step registers of model lanes 0 and 1 into
@@ -128,7 +122,7 @@ Open (signoff/pending lists the sign-off items):
 - One mutant of the new wiring survives an extra draw (Verification Plan,
   section 3.1).
 - Each ECO route's first round leaves one marker at u_apb's new cells, and
-  the second round, with those cells moved, is clean (runs 015 and 016).
+  the second round, with those cells moved, is clean (runs 015 to 017).
 
 ## Layout of the repository
 
@@ -143,7 +137,7 @@ Open (signoff/pending lists the sign-off items):
 | signoff/ | sign-off configuration of the level `txnc`, the specification's locked limits and the pending list |
 | doc/ | the specification (reStructuredText), interface, review record, integration notes and test plan |
 | runs/ | run table, run records, sign-off excerpt, skew schedule and layout picture |
-| tests/cases/ | test inputs written here (refit cases, spoiled floorplan, routed design, skew schedule, hand-off views and layout picture inputs, broken scan chains, blocked ECO pin access) |
+| tests/cases/ | test inputs written here (refit cases, spoiled floorplan, routed design, skew schedule, hand-off views and layout picture inputs, broken scan chains, blocked ECO pin access, routed-patch DEFs of the ECO's held wiring) |
 
 ## Tools
 
@@ -162,13 +156,14 @@ on this machine (15 cores, 47 GB) in runs 014 and 016.
 |---|---|---|
 | `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 23 min 52 s alone (44dc3cf), 19 min 45 s at nice 19 beside run 014 (fe8a43e), 9 GB |
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail) and `signoff run --early` on the legalized global placement | as above |
-| `make signoff THREADS=10` | the whole build of release 1.0.1 from synthesis to GDS into build/flow (detailed route at most 6 threads) and of release 1.1 on it into build/eco/flow, then `signoff run` of signoff/txnc.toml and signoff/txnc_rxc_clip.toml side by side beside the project's routed checks of both (with the ECO's spoiled report), skew schedule, scan shift simulation and four-state check | 4 h 40 min, 43.1 GB in the base's detailed route (run 016): base to GDS 2 h 43 min, ECO stages 61 min, both sign-offs and the project steps 55 min |
+| `make signoff THREADS=10` | the whole build of release 1.0.1 from synthesis to GDS into build/flow (detailed route at most 6 threads) and of release 1.1 on it into build/eco/flow, then `signoff run` of signoff/txnc.toml and signoff/txnc_rxc_clip.toml side by side beside the project's routed checks of both (with the ECO's spoiled report), skew schedule, scan shift simulation and four-state check | 4 h 42 min, 43.0 GB in the base's detailed route (run 017): base to GDS 2 h 42 min, ECO stages 65 min, both sign-offs and the project steps 56 min |
 | `make place`, `make grt`, `make gds` | release 1.0.1 alone: the flow up to placement, global route or GDS (the commands that build release 1.0.1, whose files the ECO leaves as they are) | as in the row above |
 | `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release` | the release bars on the built block | 32 min 18 s (run 014) |
-| `make eco THREADS=10` | release 1.1 on the base's routed database: patch, synthesis of the patched RTL, generator, apply, route rounds of the touched nets, splice, flavor-swap check and final report into build/eco/flow (`make eco-gds` adds the GDS) | run 016: apply 7.5 min (9 min with the repair of 8d07e3b), each route round 13 to 14 min at 6 threads with a peak of 18.6 GB, final report and GDS about 15 min |
-| `make eco-paths` | slack of the paths into, from and through the new cells, per corner and mode, on the ECO's sign-off parasitics | 420 s at 4 threads on run 016's block, with the fix of its crash (runs/016_release_1_1.rst, section 7) |
+| `signoff run signoff/txnc_rxc_clip.toml --release -j 10 --out build/signoff_release_rxc_clip` | the release bars on release 1.1, after runs/signoff.csv has its rows | 31 min 30 s (run 017) |
+| `make eco THREADS=10` | release 1.1 on the base's routed database: patch, synthesis of the patched RTL, generator, apply, route rounds of the touched nets, splice, flavor-swap check and final report into build/eco/flow (`make eco-gds` adds the GDS) | run 017: apply 8 to 9 min a round, each route round about 14 min at 6 threads with a peak of 18.4 GB (two rounds), final report and GDS about 12 min |
+| `make eco-paths` | slack of the paths into, from and through the new cells, per corner and mode, on the ECO's sign-off parasitics | 407 s at 4 threads on run 017's block (runs/017_release_1_1.rst, section 3) |
 | `make check-eco-patches` | the ECO apply step's reader of routed patches on a written DEF and on a spoiled copy that it must refuse (tclsh, part of `make check`) | under 1 s |
-| `make handoff-eco THREADS=4` | the hand-off views of release 1.1 into build/handoff_rxc_clip, after a sign-off run of signoff/txnc_rxc_clip.toml | 16 min 24 s at 4 threads (run 016) |
+| `make handoff-eco THREADS=4` | the hand-off views of release 1.1 into build/handoff_rxc_clip, after a sign-off run of signoff/txnc_rxc_clip.toml | 15 min 36 s at 4 threads beside the release run (run 017) |
 | `make handoff THREADS=4` | GDS, LEF, a Liberty model and its early view per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check and its spoiled inputs | 18 min 36 s at 4 threads beside the release run (run 014), after a sign-off run, whose parasitics it copies, and before the next, which empties them |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
