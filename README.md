@@ -25,7 +25,7 @@ markers in 834 s at a peak of 18.4 GB (runs/017_release_1_1.rst,
 runs/RELEASE_1.1.rst). The router's 554 markers on the unchanged block
 come from its reading of tapered clock pin stubs at the clock rule's double
 spacing, so the ECO route holds every untouched net as fixed wiring
-(runs/015_eco_rxc_clip.rst); run 016's shorts and slew misses are mended
+(runs/015_eco_rxc_clip.rst); run 015's shorts and run 016's slew misses are mended
 by b919ada and 8d07e3b (runs/016_release_1_1.rst). Release 1.0.1 is run 014
 (one `make signoff THREADS=10` in a clean clone at commit fe8a43e,
 `SIGNOFF PASS`, and `SIGNOFF PASS` under the release bars;
