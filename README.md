@@ -57,7 +57,7 @@ result. runs/README.rst lists every run.
 | Scan | chains of one clock differ by one flop at most | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 | pass |
 | Four-state check | no control output unknown after reset | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism, open) | fails on rxc_i, rxc_q (266 of 1,140; pessimism, open; run 017 the same) |
 | Hand-off views | read-back check passes | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
-| CI time | about 20 minutes | 18 min 34 s, 7 of 7 steps, fresh clone of 9a0790f with an empty HOME, at nice 19 beside run 017 | 23 min 52 s alone (44dc3cf) |
+| CI time | about 20 minutes | 17 min 54 s, 7 of 7 steps, fresh clone of 99ec3b6 with an empty HOME, alone (18 min 34 s for 9a0790f at nice 19 beside run 017) | 23 min 52 s alone (44dc3cf) |
 
 ## Closed and open
 
