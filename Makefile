@@ -30,6 +30,27 @@ REPORTS = $(WORK)/reports/asap7/txnc/base
 RTL = $(shell jq -r '.files[]' design.json)
 SDC = constraints/flow.sdc constraints/txnc.sdc
 
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# Each stage depends on a stamp of its repository inputs rather than on
+# their dates, so a fresh checkout or copy rebuilds nothing that the build
+# folder already holds. The stamp is rewritten only when a sum changes. Its
+# recipe starts with '+' so that make -n runs it too and then sees the
+# stamp as it is. Note that make -n after an edit rewrites the stamp as
+# well, so the stage is redone even if the edit is then undone.
+STAMPS = $(WORK)/stamps
+STAMP_WRITE = mkdir -p $(@D) && sums=$$(mktemp $@.XXXXXX) && chmod 644 $$sums && \
+              { sha256sum $(STAGE_INPUTS) > $$sums || { rm -f $$sums; exit 1; }; } && \
+              if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha256: FORCE
+	+@$(STAMP_WRITE)
+
 .PHONY: all synth floorplan place cts grt route final gds
 all: place
 
@@ -46,39 +67,47 @@ gds:       $(RESULTS)/6_final.gds
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/1_2_yosys.v: $(RTL) $(wildcard design.json) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl
+$(STAMPS)/1_2_yosys.sha256: STAGE_INPUTS = $(RTL) $(wildcard design.json) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/1_2_yosys.sha256
 	$(ORFS) do-yosys-canonicalize do-yosys
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
+$(STAMPS)/1_synth.sha256: STAGE_INPUTS = $(SDC)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/1_synth.sha256
 	$(ORFS) do-1_synth
 
 # ------------------------------------------------------------------------------
 # Floorplan, one ORFS step per hook
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk flow/scan_swap.tcl
+$(STAMPS)/2_1_floorplan.sha256: STAGE_INPUTS = flow/floorplan.mk flow/scan_swap.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/2_1_floorplan.sha256
 	$(ORFS) do-2_1_floorplan do-2_floorplan.sdc
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl
+$(STAMPS)/2_2_floorplan_macro.sha256: STAGE_INPUTS = flow/macros.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/2_2_floorplan_macro.sha256
 	$(ORFS) do-2_2_floorplan_macro
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(STAMPS)/2_floorplan.sha256: STAGE_INPUTS = flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/2_floorplan.sha256
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl
+$(STAMPS)/3_1_place_gp_skip_io.sha256: STAGE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/3_1_place_gp_skip_io.sha256
 	$(ORFS) do-3_1_place_gp_skip_io
 
-$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl
+$(STAMPS)/3_2_place_iop.sha256: STAGE_INPUTS = flow/pins.tcl
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb $(STAMPS)/3_2_place_iop.sha256
 	$(ORFS) do-3_2_place_iop
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_2_place_iop.odb flow/supplies.tcl
+$(STAMPS)/3_place.sha256: STAGE_INPUTS = flow/supplies.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_2_place_iop.odb $(STAMPS)/3_place.sha256
 	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ------------------------------------------------------------------------------
@@ -88,10 +117,13 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_2_place_iop.odb flow/supplies.tcl
 # The stock metrics report after the tree takes minutes on this block and
 # feeds nothing that the project reads. It is skipped for this stage alone,
 # since the floorplan check reads the floorplan stage's metrics.
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_common.tcl flow/cts_leaves.tcl flow/cts_gates.tcl flow/cts_schedule.tcl constraints/hold_margin.sdc constraints/skew_plan.csv
+$(STAMPS)/4_cts.sha256: STAGE_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_common.tcl flow/cts_leaves.tcl \
+                                      flow/cts_gates.tcl flow/cts_schedule.tcl constraints/hold_margin.sdc constraints/skew_plan.csv
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/4_cts.sha256
 	$(ORFS) do-cts SKIP_REPORT_METRICS=1
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/grt_pre.tcl
+$(STAMPS)/5_1_grt.sha256: STAGE_INPUTS = flow/route.mk flow/grt_pre.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/5_1_grt.sha256
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
@@ -100,7 +132,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # The ECO (flow/eco.tcl) runs on the stock fill step's copy of the routed
 # database, before the final report: check, flavor swaps for slew and hold,
 # then buffer repair and its route only for a hold miss left after them
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl flow/eco.tcl flow/grt_pre.tcl
+$(STAMPS)/6_final.sha256: STAGE_INPUTS = flow/final_pre.tcl flow/eco.tcl flow/grt_pre.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/6_final.sha256
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check  TXNC_ECO_PHASE=check
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_swap   TXNC_ECO_PHASE=swap
@@ -110,6 +143,11 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl flow/eco.tcl f
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+# Time, peak memory and database checksum of each stage
+.PHONY: stages
+stages:
+	$(ORFS) elapsed
 
 # ------------------------------------------------------------------------------
 # Checks on the placed database
@@ -142,7 +180,8 @@ check-eco-patches:
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp SKIP_REPORT_METRICS=1
 
-$(PLACED): $(RESULTS)/3_3_place_gp.odb flow/supplies.tcl
+$(STAMPS)/3_3_place_gp_legal.sha256: STAGE_INPUTS = flow/supplies.tcl
+$(PLACED): $(RESULTS)/3_3_place_gp.odb $(STAMPS)/3_3_place_gp_legal.sha256
 	printf '%s\n' 'read_db $<' detailed_placement 'source flow/supplies.tcl' 'write_db $@' \
 	  > $(RESULTS)/3_3_place_gp_legal.tcl
 	$(CHECK) $(RESULTS)/3_3_place_gp_legal.tcl | tee $(LOGS)/3_3_place_gp_legal.log
@@ -162,7 +201,7 @@ check-floorplan-bad: $(PLACED)
 	  TXNC_SPOIL=tests/cases/floorplan_spoiled.tcl $(CHECK) scripts/check_floorplan.tcl
 
 # Clock tree, skew schedule, hold buffers and thresholds of the routed design.
-# CHECK_WORK names the build that the routed checks read: the base, or the
+# CHECK_WORK names the build that the routed checks read: the base, or an
 # ECO's build (make check-routed CHECK_WORK=build/eco/flow).
 CHECK_WORK    ?= $(WORK)
 CHECK_RESULTS  = $(CHECK_WORK)/results/asap7/txnc/base
@@ -209,12 +248,20 @@ skew-schedule-bad: $(CHECK_RESULTS)/6_final.odb
 early: $(PLACED)
 	signoff run signoff/txnc.toml --early $< -j $(THREADS)
 
+# Placed setup slack of the model's and the filter's lane-sum loops at the
+# slow corner, against the worst clk_core path
+.PHONY: loop-slack
+loop-slack: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=scripts/loop_slack.tcl RUN_LOG_NAME_STEM=loop_slack \
+	  TXNC_ODB=$< TXNC_OUT=$(REPORTS)/loop_slack.txt
+	cat $(REPORTS)/loop_slack.txt
+
 # ------------------------------------------------------------------------------
 # Hand-off views and sign-off
 # ------------------------------------------------------------------------------
 
 # HANDOFF_WORK and HANDOFF_SPEF name the routed build and its sign-off
-# parasitics: the base by default, release 1.1 with 'make handoff-eco'
+# parasitics: the base by default, an ECO's build with 'make handoff-eco'
 HANDOFF_WORK ?= $(WORK)
 HANDOFF      ?= build/handoff
 HANDOFF_SPEF ?= build/signoff/txnc/parasitics
@@ -262,29 +309,49 @@ handoff: $(HANDOFF_RESULTS)/6_final.gds
 	! $(HANDOFF_ORFS) run RUN_SCRIPT=scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_spoiled \
 	  TXNC_HANDOFF=$(HANDOFF) TXNC_WORK=$(HANDOFF_WORK)/handoff_check_spoiled TXNC_SPOIL=tests/cases/handoff_spoiled.tcl
 
+# The base from synthesis to GDS, then the sign-off command beside the
+# project's own checks of the routed block
+signoff: $(RESULTS)/6_final.gds
+	bash scripts/signoff.sh
 
 .PHONY: clean
 clean:
 	rm -rf $(WORK)
 
 # ------------------------------------------------------------------------------
-# Release 1.1: functional ECO on the routed base (cause RXC_CLIP)
+# Functional ECO on a routed base
 # ------------------------------------------------------------------------------
 
-# The frozen RTL and scripts above build the base. The change is a patch
-# to a copy of the sources, synthesized alone, and the ECO adds the
-# difference to the base's routed database.
-ECO_NAME     = rxc_clip
-ECO_SRC      = build/eco/src
-ECO_WORK     = build/eco/flow
+# Release 1.2 has no ECO. An ECO is named on the command line and brings
+# its patch eco/NAME.patch, its plan eco/NAME.json and a sign-off
+# configuration of the level txnc-NAME. The base's RTL and scripts stay as
+# they are. The patch goes to a copy of the sources, which is synthesized
+# alone, and the ECO adds the difference to the routed database of ECO_BASE.
+ECO_NAME ?=
+ECO_BASE ?= $(WORK)
+ECO_BASE_RESULTS = $(ECO_BASE)/results/asap7/txnc/base
+ECO_BASE_LOGS    = $(ECO_BASE)/logs/asap7/txnc/base
+
+ECO_SRC     ?= build/eco/src
+ECO_WORK    ?= build/eco/flow
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/txnc/base
 ECO_LOGS     = $(ECO_WORK)/logs/asap7/txnc/base
 ECO_REPORTS  = $(ECO_WORK)/reports/asap7/txnc/base
+ECO_STAMPS   = $(ECO_WORK)/stamps
 ECO_SOURCES  = $(RTL) $(wildcard tb/*.sv) design.json model/datapath.py
 ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
                WORK_HOME=$(ECO_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: eco-src eco-synth eco-generate eco-generate-bad eco-place eco-route eco eco-gds handoff-eco
+ECO_TARGETS = eco-src eco-synth eco-generate eco-generate-bad eco-place eco-route eco eco-gds handoff-eco eco-paths
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(strip $(ECO_NAME)),)
+
+$(ECO_TARGETS):
+	$(error No ECO is configured. Name one, as in make $@ ECO_NAME=name, with eco/name.patch and eco/name.json in place)
+
+else
+
 eco-src:      $(ECO_SRC)/design.json
 eco-synth:    $(ECO_RESULTS)/1_2_yosys.v
 eco-generate: $(ECO_RESULTS)/6_0_eco_netlist.tcl
@@ -293,8 +360,12 @@ eco-route:    $(ECO_RESULTS)/6_1_fill.odb
 eco:          $(ECO_RESULTS)/6_final.odb
 eco-gds:      $(ECO_RESULTS)/6_final.gds
 
+$(ECO_STAMPS)/%.sha256: FORCE
+	+@$(STAMP_WRITE)
+
 # Patched copy of the sources
-$(ECO_SRC)/design.json: eco/$(ECO_NAME).patch $(ECO_SOURCES)
+$(ECO_STAMPS)/src.sha256: STAGE_INPUTS = eco/$(ECO_NAME).patch $(ECO_SOURCES)
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sha256
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests design.json $(ECO_SRC)/
 	patch -p1 -s -d $(ECO_SRC) < eco/$(ECO_NAME).patch
@@ -302,19 +373,21 @@ $(ECO_SRC)/design.json: eco/$(ECO_NAME).patch $(ECO_SOURCES)
 	  $(ECO_SRC)/design.json > $(ECO_SRC)/design.json.paths
 	mv $(ECO_SRC)/design.json.paths $(ECO_SRC)/design.json
 
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/design.json flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl
+$(ECO_STAMPS)/1_2_yosys.sha256: STAGE_INPUTS = flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/design.json $(ECO_STAMPS)/1_2_yosys.sha256
 	$(ECO_ORFS) VERILOG_FILES="$$(jq -r '.files[]' $(ECO_SRC)/design.json | tr '\n' ' ')" \
 	  do-yosys-canonicalize do-yosys
 
 # The generator stops on a difference that it cannot map, so a plan that
 # leaves out a changed register must stop it
-$(ECO_RESULTS)/6_0_eco_netlist.tcl: $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v eco/$(ECO_NAME).json scripts/eco_generate.py
+$(ECO_STAMPS)/6_0_eco_netlist.sha256: STAGE_INPUTS = eco/$(ECO_NAME).json scripts/eco_generate.py
+$(ECO_RESULTS)/6_0_eco_netlist.tcl: $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_STAMPS)/6_0_eco_netlist.sha256
 	mkdir -p $(ECO_REPORTS)
-	python3 scripts/eco_generate.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v eco/$(ECO_NAME).json \
+	python3 scripts/eco_generate.py $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v eco/$(ECO_NAME).json \
 	  $@ $(ECO_REPORTS)/6_0_eco_generate.rpt
 
 eco-generate-bad: $(ECO_RESULTS)/1_2_yosys.v
-	! python3 scripts/eco_generate.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v tests/cases/eco_plan_spoiled.json \
+	! python3 scripts/eco_generate.py $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v tests/cases/eco_plan_spoiled.json \
 	  $(ECO_WORK)/eco_spoiled.tcl $(ECO_WORK)/eco_spoiled.rpt
 
 # Netlist change, placement and repair on a copy of the base's final database
@@ -322,11 +395,12 @@ ECO_APPLY = $(ECO_ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_
             TXNC_ECO_SCRIPT=$(ECO_RESULTS)/6_0_eco_netlist.tcl TXNC_SKEW_PLAN=constraints/skew_plan.csv \
             TXNC_ECO_MOVE=$(ECO_RESULTS)/6_0_eco_move.txt
 
-$(ECO_RESULTS)/6_0_eco_placed.odb: $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_netlist.tcl flow/eco_apply.tcl constraints/skew_plan.csv
+$(ECO_STAMPS)/6_0_eco_placed.sha256: STAGE_INPUTS = flow/eco_apply.tcl constraints/skew_plan.csv
+$(ECO_RESULTS)/6_0_eco_placed.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_netlist.tcl $(ECO_STAMPS)/6_0_eco_placed.sha256
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
-	cp $(LOGS)/2_1_floorplan.json $(ECO_LOGS)/2_1_floorplan.json
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	cp $(ECO_BASE_LOGS)/2_1_floorplan.json $(ECO_LOGS)/2_1_floorplan.json
 	rm -f $(ECO_RESULTS)/6_0_eco_move.txt
 	$(ECO_APPLY)
 
@@ -338,7 +412,8 @@ ECO_ROUTE_ENV = TXNC_ECO_IN=$(ECO_RESULTS)/6_0_eco_placed.odb TXNC_ECO_NETS=$(EC
                 TXNC_THREADS=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=10
 ECO_ROUNDS = 3
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_placed.odb flow/eco_route.tcl flow/eco_splice.tcl flow/eco.tcl
+$(ECO_STAMPS)/6_1_fill.sha256: STAGE_INPUTS = flow/eco_route.tcl flow/eco_splice.tcl flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_placed.odb $(ECO_STAMPS)/6_1_fill.sha256
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  rm -f $(ECO_WORK)/route/eco_route_move.txt; \
 	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_def $(ECO_ROUTE_ENV) TXNC_ECO_ROUTE_PHASE=def && \
@@ -362,25 +437,22 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
-# Hand-off views of release 1.1, from the ECO'd block and its own sign-off
-# parasitics
+# Hand-off views of the ECO'd block, from its own sign-off parasitics
+ECO_SIGNOFF_SPEF = build/signoff/txnc-$(ECO_NAME)/parasitics
+
 handoff-eco: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory handoff HANDOFF_WORK=$(ECO_WORK) HANDOFF=build/handoff_rxc_clip \
-	  HANDOFF_SPEF=build/signoff/txnc-rxc_clip/parasitics
+	$(MAKE) --no-print-directory handoff HANDOFF_WORK=$(ECO_WORK) HANDOFF=build/handoff_$(ECO_NAME) \
+	  HANDOFF_SPEF=$(ECO_SIGNOFF_SPEF)
 
-# Sign-off of both releases, after the ECO's variables are set
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
-	bash scripts/signoff.sh
-
-# Slack of the paths through the new cells, one corner and mode a session,
-# on the sign-off parasitics of release 1.1
-.PHONY: eco-paths
+# Slack of the paths through the new cells, one corner and mode a session
 eco-paths: $(ECO_RESULTS)/6_final.odb
 	for pair in slow:SS fast:FF; do for mode in func shift; do \
 	  corner=$${pair%%:*}; spef=$${pair##*:}; \
 	  $(ECO_ORFS) run RUN_SCRIPT=scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$${corner}_$$mode \
 	    TXNC_CORNER=$$corner TXNC_SDC=constraints/$$mode.sdc TXNC_ODB=$(ECO_RESULTS)/6_final.odb \
-	    TXNC_SPEF=build/signoff/txnc-rxc_clip/parasitics/$$spef.spef TXNC_CELLS=$(ECO_RESULTS)/6_0_eco_cells.txt \
+	    TXNC_SPEF=$(ECO_SIGNOFF_SPEF)/$$spef.spef TXNC_CELLS=$(ECO_RESULTS)/6_0_eco_cells.txt \
 	    TXNC_OUT=$(ECO_REPORTS)/eco_paths_$${corner}_$$mode.txt || exit 1; \
 	done; done
 	cat $(ECO_REPORTS)/eco_paths_*.txt
+
+endif

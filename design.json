@@ -112,9 +112,9 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=irq",
       "+test=silent",
-      "+test=refit_exact +case=tests/cases/rls_refit_exact.hex",
-      "+test=refit_exact +case=tests/cases/rls_refit_guard.hex",
-      "+test=apb"
+      "+test=refit_exact +case=tests/cases/rls_refit_exact.hex +next_case=tests/cases/rls_refit_guard.hex",
+      "+test=apb",
+      "+test=clip"
     ]
   },
   "spec": "doc/interface.rst",

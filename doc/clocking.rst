@@ -162,7 +162,7 @@ Core events        core, apb   toggle request and toggle acknowledge,   2
 Sample events      smp, apb    toggle request and toggle acknowledge,   2
                                2-bit held word
 Clip event         core, apb   toggle request and toggle acknowledge,   2
-                               1-bit held word (release 1.1)
+                               1-bit held word
 Domain resets      all         txnc_reset_copy, section 4               2
 =================  ==========  =======================================  =======
 
@@ -219,12 +219,12 @@ with the next transfer, so no event is lost, however close it follows
 another. One transfer and its acknowledge take at most 4 T_apb + 3 T of the
 source clock, which is 43 ns for core events and 52 ns for sample events.
 
-Release 1.1 adds RXC_CLIP with a transfer of its own (u_clip_events), built
-like the core events and reset with them. It is a second instance rather
-than a seventh bit of the core events, because a wider held word changes
-the synthesized logic of the six existing causes, and the release is made by
-adding cells to the routed block. Its order against the other core causes
-is therefore free (Interface Specification, section 9.3).
+RXC_CLIP has a transfer of its own (u_clip_events), built like the core
+events and stopped and cleared with them. It is a second instance rather
+than a seventh bit of the core events because release 1.1 added it by an
+ECO that could only add cells, and the design keeps that form. Its order
+against the other core causes is therefore free (Interface Specification,
+section 9.3).
 
 The request synchronizer and the acknowledge of the APB side are not reset by
 rst_apb_n. A transfer that arrives while the APB side is in reset is taken
@@ -256,7 +256,7 @@ smp_reset_core_smp     clk_smp    clears the sample FIFO halves
 core_reset_apb         clk_apb    pslverr for core registers, RESET_STATE
                                   bit 0, core event receiver
 smp_reset_apb          clk_apb    sample event receiver
-core_reset_apb_core    clk_core   clears the core event source
+core_reset_apb_core    clk_core   clears the core event sources
 smp_reset_apb_smp      clk_smp    clears the sample event source
 =====================  =========  ===========================================
 
@@ -282,7 +282,7 @@ Core FIFO halves    rst_core, smp_reset_core,        smp_reset_core,
                     core_reset_smp_core              core_reset_smp_core
 Sample FIFO halves  rst_smp, core_reset_smp,         core_reset_smp,
                     smp_reset_core_smp               smp_reset_core_smp
-Core event source   rst_core, core_reset_apb_core    core_reset_apb_core
+Core event sources  rst_core, core_reset_apb_core    core_reset_apb_core
 Sample event        rst_smp, smp_reset_apb_smp       smp_reset_apb_smp
 source
 ==================  ===============================  ==============================

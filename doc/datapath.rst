@@ -153,6 +153,14 @@ steps fall in phases 0, 1, 2 and 3, the sum is 38 bits wide, and
 z = sat16(sum >> 14) is registered in phase 2. The histories of b1, b3, b5
 and y are cleared by the core reset.
 
+The core reset also clears the lane sums of the model (sum_i and sum_q of
+every lane). The clear is synchronous, in the D path of each
+flop, because the kit has no scan flop with a reset. It changes no result,
+since each sum is loaded afresh from its first product in every slot. It is
+there for the four-state simulation of the netlist, in which the reload does
+not mask the unknown start value of a sum without reset (Verification Plan,
+section 5).
+
 7 Canceller and estimate hold
 =============================
 
@@ -160,6 +168,11 @@ The canceller forms c = sat16(d - z) while CANCEL_EN is set and the entry is
 not held, and c = d otherwise. CANCEL_EN is sampled in cycle 47. It writes
 the output FIFO once for every entry. An entry with rx_valid low is written
 with rxc_valid low and zero data.
+
+An entry with rx_valid set that is subtracted and saturated in I or Q
+clips. The canceller then raises ``out_clip`` for one cycle, together with
+the output write of that entry, and the pulse goes to the APB domain as
+cause RXC_CLIP (Interface Specification, sections 3.6 and 9.3).
 
 After a stream restart the estimate is held, so that c = d, because the
 samples lost during the clk_smp reset leave the NCO phase and the delay line

@@ -5,9 +5,11 @@ Design Review Record
 The plan was reviewed against the requirements before design work, in three
 independent readings (ordinary operation, limits with errors and mode
 changes, and the budgets), each working concrete cases through the plan. A
-second review of the plan later added three cases. Each finding and its outcome is listed in the following
-table. A run named in the last column is a testbench run (``+test=NAME``) or
-a script of the Reference Model.
+second review of the plan later added three cases. The changes of release
+1.1 (section 4) and release 1.2 (section 5) were reviewed in the same way.
+Each finding and its outcome is listed in the following table. A run named
+in the last column is a testbench run (``+test=NAME``) or a script of the
+Reference Model.
 
 1 Findings
 ==========
@@ -99,6 +101,18 @@ PF-5   low       The rtl check left 4 points on random runs  Lane 0 of the model
                  operands were zero by the data alone. Not
                  a fault of the function (bench, equiv and
                  gatesim passed).
+PF-6   medium    The four-state check on the routed          The core reset clears sum_i and sum_q of    make signoff, steps
+                 netlists of runs 014 and 017 (releases      every lane of txnc_model, synchronously in  x_synth and x_netlist;
+                 1.0.1 and 1.1) found rxc_i and rxc_q        the D path, since the kit has no scan flop  signoff equiv and rtl;
+                 unknown in 266 and 386 of 1,140 checks, so  with a reset (release 1.2). The probe of    probe table (Verification
+                 make signoff ended with step x_netlist      the netlist run found no other register,    Plan, section 5)
+                 failed. Bit 40 of the q sums of model       and the filter's sums need no clear. The
+                 lanes 1 and 2 kept its unknown start        clear changes no output, and the check is
+                 value, because in the Icarus gate           unchanged.
+                 simulation the next-state gates do not
+                 mask the register's own value on reload.
+                 Not a fault of the function (equiv, rtl
+                 and gatesim passed).
 =====  ========  ==========================================  ==========================================  ===========================
 
 3 Smaller corrections
@@ -113,7 +127,7 @@ rail.
 4 Cause RXC_CLIP, release 1.1
 =============================
 
-Release 1.1 adds interrupt cause 8, RXC_CLIP, by a functional ECO on the
+Release 1.1 added interrupt cause 8, RXC_CLIP, by a functional ECO on the
 routed block of release 1.0.1. The ECO only adds cells, so the clip event
 has a transfer of its own (u_clip_events, one bit wide) beside the six other
 core causes, and every new flop but the synchronizer stages is an SDFH scan
@@ -273,3 +287,80 @@ entry in the model stage and travels with it to the canceller. In the shift
 mode every new flop but the synchronizer stages takes its scan input. The
 new paths in clk_core and into clk_apb are estimated to meet their 941 ps
 bounds once the long net is buffered (CL-2).
+
+5 Release 1.2
+=============
+
+Release 1.2 is a new base built from synthesis. Cause RXC_CLIP moves into
+the RTL as release 1.1 signed it off, and the core reset clears the lane
+sums of the model (PF-6). The level stays ``txnc``, with the
+same locked limits, modes, clocks, port names and outline. Both are RTL
+changes after the freeze. Their reason is the four-state step that failed in
+runs 014 and 017, which can pass only on a new netlist. Since the base is
+built again for it, the cause goes into the design instead of staying an
+ECO.
+
+The findings of section 4 on the function of the cause (CL-3 to CL-9) hold
+for release 1.2 as they stand, because its RTL of the cause is that of
+release 1.1. Those on the ECO itself are met by the full build. The
+crossings of CL-1 stand in signoff/txnc.toml (RB-3), and the placement,
+repair, clock tree and scan stitching of the flow take the place of the
+ECO's own rules of CL-2 and CL-10.
+
+The plan of release 1.2 was reviewed against the requirements and the
+project as it stood, at limits, errors, mode changes and budgets. The
+findings are listed in the following table. A step named in the last
+column is a step of ``make signoff`` on the release 1.2 build, and a check
+named with step signoff is a check of the sign-off command in that step.
+
+=====  ========  ==========================================  ==========================================  ===========================
+Case   Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ===========================
+RB-1   high      The first plan placed two scan flops with   No spare cells in this release.             make signoff, steps
+                 no clock and no chain in each spare group.                                              scan_shift and routed;
+                 The scan stitcher stops on a scan flop                                                  signoff constrained
+                 that no chain clock reaches (FLW 903), the
+                 floorplan and scan-shift scripts fail on a
+                 flop in no chain, and a flop clocked from
+                 a tie cell is an unclocked register for
+                 the constrained check. Spare cells also
+                 serve no function.
+RB-2   high      With cause 8 in rtl/, patch finds every     The same change takes the ECO out of make   CI (bash .ci/run) on the
+                 hunk of eco/rxc_clip.patch applied, skips   signoff, scripts/signoff.sh and CI. Its     landing; make signoff,
+                 them without a terminal and exits 1, so CI  stages stay make targets with no ECO        every step
+                 and make signoff fail from that landing     configured, and release 1.1 is built from
+                 on. The [frozen] start of the ECO also      its own commit, 9760120
+                 describes release 1.0.1.                    (runs/RELEASE_1.1.rst).
+RB-3   medium    Moving rtl/ and tb/ alone drops part of     The whole patch is applied, and the         make signoff, step signoff
+                 the signed-off change. The patch also       synchronizer and qualified crossings of     (crossings, bench with
+                 changes design.json (test=clip) and         u_clip_events go into signoff/txnc.toml in  test=clip); CI (bench)
+                 model/, and signoff/txnc.toml lacks the     the same change.
+                 crossings of u_clip_events, so the
+                 crossings check of txnc fails and the
+                 sign-off bench never runs test=clip.
+RB-4   medium    The surviving mutant,                       A proof, or a directed case that places     the proof or the directed
+                 u_clip_events.source_reset_apb stuck at 0,  the request toggle in that one clk_apb      case; make signoff, step
+                 removes one clk_apb cycle of tracking in    cycle, shows whether the mutant is          signoff (mutants)
+                 which a clip is lost either way, and the    observable at the ports. If it is, the
+                 source clears its held word together with   bench gets the case, and if not, it stays
+                 the request (Verification Plan, section     a listed survivor with that reason. It is
+                 3.1). A test that kills it cannot be        no reason for an RTL change.
+                 promised.
+RB-5   medium    signoff/txnc.toml holds the M9 feed points  The grid and the scheduled clock offsets    make signoff, step signoff
+                 as coordinates on the present straps,       stay as they are in this release. A later   (grid, ir)
+                 written by scripts/feed_points.tcl, which   power job changes them, writes the points
+                 no target runs. A moved M9 strap takes the  again with the grid and holds them 50 um
+                 points off metal, and the ir check fails.   apart.
+                 The script also steps by whole straps, so
+                 at a 5.4 um pitch its points lie 48.6 um
+                 apart.
+=====  ========  ==========================================  ==========================================  ===========================
+
+Two smaller corrections were made without a test of their own. The record
+rows of ``txnc`` in runs/signoff.csv are written again from the release 1.2
+run, since its cell count and power move, and scripts/signoff.sh, which
+passes --record only for a level without rows, is changed for that. The
+release bars of releases 1.0.1 and 1.1 passed on later commits than those
+that built them (the testbench of commit bbd9360 for release 1.0.1, the
+record rows of commit 52923e8 for release 1.1), so the README names both
+commits for each release.

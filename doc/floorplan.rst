@@ -173,14 +173,18 @@ found as the flops whose D is reached from a sync_stage1 output through at
 most two gates (72 flops kept out in run 003). The
 chains are stitched after the first global placement. The flops of each clock
 are ordered along a serpentine of 10 um bands and cut into chains of equal
-length, so every chain holds one clock domain and needs no lockup latch. SDFH
-has only an inverting output, so the shifted data inverts at every flop. The
-chains are listed in the following table.
+length, so every chain holds one clock domain and needs no lockup latch, and
+the chains of one clock differ by one flop at most. SDFH has only an
+inverting output, so the shifted data inverts at every flop. The chains of
+release 1.0.1 (run 014) are listed in the following table. The flops of
+cause RXC_CLIP are stitched with the others from release 1.2 on, and the
+Integration Notes, section 7, give the chains of release 1.1, where the ECO
+joined them one to a chain.
 
 =======  ========  ======================
 Chains   Clock     Flops per chain
 =======  ========  ======================
-0 to 7   clk_core  1907 or 1908
+0 to 7   clk_core  1906
 8, 9     clk_fh    264
 10       clk_smp   649
 11       clk_apb   158
@@ -319,7 +323,9 @@ machine's 47 GB in a trial on the run 006 database.
   clean: the router, started on the routed database, reports 554 metal
   spacing markers on M1 and M2 before it has changed anything that matters
   (the same count with and without the ECO's change), and its second pass
-  leaves them all (runs/012_eco_route_trial.rst).
+  leaves them all (runs/012_eco_route_trial.rst). They come from the
+  router's reading of tapered clock pin stubs at the double spacing of the
+  clock rule (runs/015_eco_rxc_clip.rst, section 3).
 
 In run 010 the swaps repaired both signal-slew misses of run 009 and
 raised the flow's hold at the fast corner from -1.4 to +4.9 ps, with 48

@@ -256,6 +256,12 @@ rst_apb_n     The APB registers (IRQ_ENABLE, IRQ_STATUS) are cleared and
 rst_fh_n      Both fronthaul stages are cleared, so fho_data is zero.
 ============  ===============================================================
 
+rst_core_n also clears the lane sums of the model, which are not in the
+register map. Each sum is loaded afresh in every slot before an
+entry uses it, so the clear changes no output. It keeps the start value of
+the sums known in a four-state simulation of the netlist (Verification
+Plan, section 5).
+
 The following rules also hold at the reset edges.
 
 * For up to 33 ns after rst_core_n is released, the APB side still sees the
@@ -379,8 +385,7 @@ Bit  Cause            Source   Event
 ===  ===============  =======  ===========================================
 
 IRQ_STATUS and IRQ_ENABLE hold bits 8 to 0, and bits 31 to 9 read zero.
-RXC_CLIP is added in release 1.1. In release 1.0 bit 8 of both registers
-reads zero and ignores writes.
+Bit 8 was reserved in release 1.0, and release 1.1 added RXC_CLIP by an ECO.
 
 Every event is delivered, however close it follows another. An event sets a
 pending bit in its own domain, and the pending bits are sent to clk_apb with a

@@ -10,7 +10,7 @@ baseband, and subtracts it from the receive stream.
 
 The block is implemented flat in ASAP7 at 1.0625 GHz (941.17 ps) at the slow
 corner (SS, 0.63 V, 100 C), with seven kit SRAM macros and about 50,000 placed
-instances. There is one sign-off level, ``txnc``. The specification has five
+instances. There is one sign-off level, ``txnc``. The specification has six
 parts: this overview, the Interface Specification (ports, registers,
 arithmetic and resets), the Datapath section, the RLS Engine section, the
 Clocking and Resets section, and the Floorplan section.
@@ -43,7 +43,7 @@ Basis           txnc_basis       form x, x abs(x)^2 and x abs(x)^4              
 Model           txnc_model       3 MEM_DEPTH complex products over the terms    none
 Filter          txnc_fir         8-tap complex filter on the model output       none
 Canceller       txnc_cancel      subtract the estimate, saturate to 16 bits,    none
-                                 flag a clipped entry (release 1.1)
+                                 flag a clipped entry
 Capture         txnc_capture     write 256-entry blocks to the free bank set    2 x 256x128,
                                                                                 2 x 256x64
 RLS engine      txnc_rls         refit the model and the filter in turn         128x64, 64x64
@@ -53,11 +53,11 @@ Control         txnc_apb,        registers, status, interrupt, readback         
 Fronthaul       txnc_fh          264-bit pass-through, two clk_fh stages        none
 ==============  ===============  =============================================  ===================
 
-Release 1.1 adds interrupt cause RXC_CLIP, raised by every entry that the
-canceller saturates, so that the radio unit's receive gain control can back
-off. It is made by a functional ECO on the routed block of release 1.0.1, so
-it adds cells and moves none. The RTL change stands in eco/rxc_clip.patch
-and is applied to a copy of the sources.
+Every entry that the canceller saturates raises interrupt cause 8,
+RXC_CLIP, so that the receive gain control of the radio unit can back off.
+Release 1.1 added this cause by a functional ECO on the routed block of
+release 1.0.1. From release 1.2 it is part of the RTL and is built from
+synthesis with the rest of the block.
 
 MEM_DEPTH is the sizing parameter. It is 4 in this build, and 3 to 5 are
 allowed. It sets the model's 3 MEM_DEPTH coefficients, the length of the

@@ -45,10 +45,10 @@ between the testbench and its port registers.
 The class ``datapath_model`` computes, entry by entry, the arithmetic of the
 Interface Specification, section 3: the delay line with its zero rule, the
 NCO table built from the stated rounding, the basis terms, the model, the
-filter, the canceller and the estimate hold. All products are formed exactly
-in 64-bit integers before any shift. A second instance of the same class,
-with its own coefficients, forms the transmitter leak that the refit runs
-place on the receive stream.
+filter, the canceller with its clip flag and the estimate hold. All products
+are formed exactly in 64-bit integers before any shift. A second instance of
+the same class, with its own coefficients, forms the transmitter leak that
+the refit runs place on the receive stream.
 
 1.3 Alignment of the scoreboard
 -------------------------------
@@ -178,15 +178,15 @@ Run (plusargs)              Checks                                              
                             third refit and set again once idle, which starts a model
                             refit. Then live traffic: a model refit with a full update
                             count lowers the residual by a factor of 30
-+test=refit_exact           the case of tests/cases/rls_refit_exact.hex: after each of     DR-3, RLS engine,
-+case=...refit_exact.hex    four refits, the cause, UPDATE_COUNT, REFIT_COUNT and every    Requests that meet
-                            coefficient word equal the file. While each refit runs, the
-                            coefficient words are read in turn, and each read returns the
-                            word before or after the refit, whole, and never the old word
-                            after the new
-+test=refit_exact           the guard case of tests/cases/rls_refit_guard.hex: two model   DR-8, RLS engine
-+case=...refit_guard.hex    refits that trip the guard, with MODEL_RELOAD, UPDATE_COUNT,
-                            REFIT_COUNT and kept coefficients, read throughout each refit
++test=refit_exact           the two cases of tests/cases, each from its own power-on.      DR-3, DR-8, RLS
++case=...refit_exact.hex    rls_refit_exact.hex: after each of four refits, the cause,     engine, Requests
++next_case=...guard.hex     UPDATE_COUNT, REFIT_COUNT and every coefficient word equal     that meet
+                            the file. While each refit runs, the coefficient words are
+                            read in turn, and each read returns the word before or after
+                            the refit, whole, and never the old word after the new.
+                            rls_refit_guard.hex: two model refits that trip the guard,
+                            with MODEL_RELOAD, UPDATE_COUNT, REFIT_COUNT and kept
+                            coefficients, read throughout each refit
 +test=apb                   reset value, write and read back of every register, byte       Registers,
                             addresses, pslverr on unmapped addresses, read-only registers  DR-8, RLS engine
                             and coefficient writes with REFIT_EN set or a refit busy, a
@@ -203,50 +203,49 @@ Run (plusargs)              Checks                                              
                             block abandons it without a swap, and the next filter refit
                             reloads from a full-scale DELTA and trips at its first
                             update word
++test=clip                  seven parts, each from its own power-on (+part=NAME runs       RXC_CLIP, CL-3 to
+                            one): registers (bit 8 of IRQ_STATUS RW1C and of IRQ_ENABLE    CL-7, CL-9
+                            RW, bits 31 to 9 zero, irq with bit 8), definition (I and Q
+                            alone, both, each sign, exactly 32767 and -32768, rx_valid
+                            clear), run (a clip in every slot), clear_race (36 clips
+                            swept across a write of 1 to bit 8), apb_reset, core_reset
+                            (a clip pending or in flight at rst_core_n, and the first
+                            clip after it) and hold (CANCEL_EN 0, the estimate hold
+                            after rst_smp_n with REFIT_EN clear and set)
 ==========================  =============================================================  ====================
 
 The fronthaul check runs in every run that starts its traffic (apb, resets,
 workload, silent). The check that rxc_i and rxc_q are zero while rxc_valid is
 low runs in every cycle of every run after reset.
 
-3.1 Release 1.1
----------------
+3.1 Cause RXC_CLIP
+------------------
 
-The bench of release 1.1 stands in eco/rxc_clip.patch with the RTL change,
-and runs on the patched copy (signoff/txnc_rxc_clip.toml). It was written
-from the Interface Specification alone, by a writer who did not read the RTL
-change. Its runs differ from those above as follows. The two refit_exact runs
-are one run, each case from its own power-on, because the design check
-allows twelve runs. Runs other than clip judge cause bits 7 to 0, because
-random traffic with cancellation clips, and the reference model flags each
-clipped entry. The new run is given in the following table.
+The clip run was written from the Interface Specification alone, by a
+writer who did not read the RTL change, when release 1.1 added the cause by
+an ECO. Random traffic with cancellation clips at any entry, so every other
+run judges cause bits 7 to 0 and leaves bit 8 to the clip run. The reference
+model flags each clipped entry. The two refit_exact cases share one run,
+because the design check allows twelve runs.
 
-==========================  =============================================================  ====================
-Run (plusargs)              Checks                                                         Covers
-==========================  =============================================================  ====================
-+test=clip                  seven parts, each from its own power-on (+part=NAME runs one): RXC_CLIP, CL-3 to
-                            registers (bit 8 of IRQ_STATUS RW1C and of IRQ_ENABLE RW,      CL-7, CL-9
-                            bits 31 to 9 zero, irq with bit 8), definition (I and Q
-                            alone, both, each sign, exactly 32767 and -32768, rx_valid
-                            clear), run (a clip in every slot), clear_race (36 clips
-                            swept across a write of 1 to bit 8), apb_reset, core_reset
-                            (a clip pending or in flight at rst_core_n, and the first
-                            clip after it) and hold (CANCEL_EN 0, the estimate hold
-                            after rst_smp_n with REFIT_EN clear and set). Every part
-                            fails on release 1.0's RTL
-==========================  =============================================================  ====================
+On the RTL of release 1.1 (commit 577a06c, the patch of that release
+applied to a copy) the bench passed 18 of 18 items and the design check 14
+of 14. On release 1.0's RTL the same bench failed the clip run and the apb
+run, whose IRQ_ENABLE read-back has 9 bits, and each of the seven parts
+failed alone. Coverage on release 1.1's RTL was 99.886% of lines and 99.89%
+of branches, with every line and branch of txnc_cancel, txnc_apb,
+txnc_event_sync and txnc_datapath reached, and the mutant draw caught 28 of
+30 and 17 of 20.
 
-On the changed RTL the ECO's configuration gave design 14 of 14 and bench 18
-of 18 (commit 577a06c). On release 1.0's RTL the same bench failed the clip
-run and the apb run, whose IRQ_ENABLE read-back now has 9 bits, and each of
-the seven parts failed alone. Coverage on the changed RTL was 99.886% of lines
-and 99.89% of branches, with every line and branch of txnc_cancel, txnc_apb,
-txnc_event_sync and txnc_datapath reached, and the mutant draw caught 28 of 30
-and 17 of 20. One mutant of an extra draw (seed 4) survives in the new
-wiring: u_clip_events.source_reset_apb stuck at 0 removes one clk_apb cycle
-of tracking at the start of a core reset, and a clip is lost with or without
-it. A test would have to place the request toggle within that one cycle,
-which the ports do not show, so it stays a listed miss.
+One mutant of an extra draw (seed 4) survived in the new wiring:
+u_clip_events.source_reset_apb stuck at 0. It removes one clk_apb cycle of
+tracking at the start of a core reset, in which a clip is lost with or
+without it, and the source clears its held word together with the request.
+A test would have to place the request toggle within that one cycle, which
+the ports do not show. Whether the mutant can be seen at the ports at all is
+decided by a proof or by a directed case that places the toggle in that
+cycle. If it can, the bench takes that case, and if not, it stays a listed
+survivor with that reason. It is no reason for an RTL change.
 
 4 Results
 =========
@@ -448,18 +447,48 @@ bit follows the last flop of its chain, which may be a data register
 without a reset. On the routed database of run 004 it passed 1,140 checks
 with no unknown bit, and the run with unknown receive samples failed.
 
-On the netlists of commit 8c0cc84, synthesized and routed (release 1.0.1),
-the netlist run fails: rxc_i and rxc_q are unknown in 266 of 1,140 checks.
-Bit 40 of the q sums of model lanes 1 and 2 stays unknown for the whole run,
-while the lane products and the slot phase are known, because the
-synthesized next-state gates of these registers do not mask the register's
-own unknown value when the sum reloads in phase 2. The sums have no reset,
-so they start unknown. Equivalence with the RTL (every next state proved)
-and the gate-level bench runs from random starts pass on the same netlists,
-so this is the pessimism of the four-state simulation, not a function
-fault. The RTL run passes, and the synthesized netlist of the RTL before
-8c0cc84 passes. The miss stands in the README's open list. A clear of the lane sums at
-reset is the likely remedy; it was not tried, since it needs a new netlist.
+On the netlists of commit 8c0cc84, synthesized and routed (release 1.0.1,
+run 014), the netlist run failed: rxc_i and rxc_q were unknown in 266 of
+1,140 checks, and in 386 on the routed netlist of release 1.1 (run 017).
+Bit 40 of the q sums of model lanes 1 and 2 stayed unknown for the whole
+run, while the lane products and the slot phase were known. In the Icarus
+gate simulation the synthesized next-state gates of these registers do not
+mask the register's own unknown value when the sum reloads in phase 2, and
+the sums had no reset, so they started unknown and never left that state.
+Equivalence with the RTL (every next state proved) and the gate-level bench
+runs from random starts passed on the same netlists, so this was a
+pessimism of the four-state simulation, not a fault of the function. The
+RTL run passed, and so did the synthesized netlist of the RTL before
+8c0cc84.
+
+The registers to clear were found with the probe of the netlist run
+(``X_CHECK_PROBE=1``, scripts/x_probe.py), which names every register of
+the netlist that is still unknown when the run ends. The following table
+gives the probe on three synthesized netlists of the same RTL with cause 8.
+
+=====================================  ===========  ===================================
+Netlist                                Check        Unknown registers at the end
+=====================================  ===========  ===================================
+No clear (release 1.1's ECO netlist)   386 unknown  6,845, among them bit 40 of sum_q
+                                                    of model lanes 1 and 2 and every
+                                                    register from the model's output
+                                                    to rxc_i and rxc_q
+Model and filter sums cleared          passed       6,021
+Model sums cleared                     passed       6,021, the same registers
+=====================================  ===========  ===================================
+
+The model's two sums are the only registers that hold their start value
+and lie ahead of an output. The filter's sums become unknown only behind
+the model's output, and clearing them changes nothing in the probe, so
+only the lane sums of the model (sum_i and sum_q of every lane) are
+cleared by the core reset from release 1.2 on. The clear is synchronous,
+in the D path of each flop, since the kit has no scan flop with a reset
+(Datapath, section 6). The 6,021 registers left unknown are data
+registers of the engine, the capture path and the memories' neighbours,
+which this short run never loads and which reach no output in it.
+The check itself is unchanged. Its run on the synthesized netlist is step
+x_synth of ``make signoff``, and its run on the routed database is step
+x_netlist.
 
 Icarus treats an unknown condition of an ``if`` as false, so an unknown
 synchronized reset can still give known outputs in this simulation. The

@@ -150,8 +150,8 @@ def run_datapath(entries, config=None, model_coef=None, filter_coef=None,
 
     Returns a dict of int64 arrays. Complex values have shape (N, 2) with I in
     column 0 and Q in column 1: r, d, x, xr, b1, b3, b5, y, z, c and rxc
-    (c at the port, zero where rx_valid is low). e, phi, rx_valid and held
-    have shape (N,).
+    (c at the port, zero where rx_valid is low). e, phi, rx_valid, held and
+    clip (the entry raises RXC_CLIP) have shape (N,).
     """
     table = entry_array(entries)
     count = table.shape[0]
@@ -278,13 +278,16 @@ def run_datapath(entries, config=None, model_coef=None, filter_coef=None,
 
     # Canceller
     active = cancel_en & ~held
-    c = np.where(active[:, None], sat(rx - z, 16), rx)
+    difference = rx - z
+    c = np.where(active[:, None], sat(difference, 16), rx)
     rxc = c * rx_valid[:, None]
+    clip = active & rx_valid & (sat(difference, 16) != difference).any(axis=1)
 
     return {
         "r": ref, "d": rx, "x": x, "phi": phi, "xr": xr, "e": e,
         "b1": b1, "b3": b3, "b5": b5, "y": y, "z": z, "c": c, "rxc": rxc,
         "rx_valid": rx_valid.astype(np.int64), "held": held.astype(np.int64),
+        "clip": clip.astype(np.int64),
     }
 
 
@@ -471,6 +474,35 @@ def _self_test():
     window = held["held"].astype(bool)
     check("hold ends at the model swap",
           window[100:500].all() and not window[500:].any())
+
+    # Clip flag. An identity model and h[0] = 32767 give z = 2 x for a
+    # reference from -16383 to 0, which saturates at -32768 below that.
+    gain_filter = np.zeros((FILTER_TAPS, 2), dtype=np.int64)
+    gain_filter[0] = (32767, 0)
+    cases = [
+        # (x_i, x_q, d_i, d_q, rx_valid, clips)
+        (-8000, 0, 16768, 0, 1, True),       # I above 32767 alone
+        (-8000, 0, 16767, 0, 1, False),      # I exactly 32767
+        (0, 8000, 0, -16772, 1, True),       # Q below -32768 alone
+        (0, 8000, 0, -16771, 1, False),      # Q exactly -32768
+        (-20000, -20000, 32767, 32767, 0, False),  # rx_valid clear, z -32768
+        (-20000, -20000, 0, 0, 1, True),     # d = 0 against z = -32768
+    ]
+    rows = []
+    for x_i, x_q, d_i, d_q, valid, _ in cases:
+        rows.append((x_i, x_q, 1, d_i, d_q, valid))
+        rows.append((0, 0, 1, 0, 0, 1))
+    gain = run_datapath(np.array(rows, dtype=np.int64),
+                        {"delay": 0, "nco_freq": 0},
+                        identity_model, gain_filter)
+    expected = np.zeros(len(rows), dtype=np.int64)
+    expected[0::2] = [clips for *_, clips in cases]
+    check("clip flag at the bounds", np.array_equal(gain["clip"], expected))
+    off = run_datapath(np.array(rows, dtype=np.int64),
+                       {"delay": 0, "nco_freq": 0, "cancel_en": 0},
+                       identity_model, gain_filter)
+    check("no clip with CANCEL_EN 0", not off["clip"].any())
+    check("no clip while held", not held["clip"][100:500].any())
 
     # Capture words
     basis, outrx = capture_words(result, 300)

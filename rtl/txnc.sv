@@ -251,6 +251,7 @@ module txnc #(
   logic ev_filter_swap;
   logic ev_model_reload;
   logic ev_filter_reload;
+  logic ev_rx_clip;
 
   txnc_datapath #(
     .MEM_DEPTH (MEM_DEPTH)
@@ -270,6 +271,7 @@ module txnc #(
     .out_valid           (out_valid),
     .out_i               (out_i),
     .out_q               (out_q),
+    .out_clip            (ev_rx_clip),
     .cfg_cancel_en       (cfg_cancel_en),
     .cfg_refit_en        (cfg_refit_en),
     .cfg_delay           (cfg_delay),
@@ -432,7 +434,8 @@ module txnc #(
   logic [1:0] smp_events;
   logic [5:0] core_cause_set;
   logic [1:0] smp_cause_set;
-  logic [7:0] cause_set;
+  logic       clip_cause_set;
+  logic [8:0] cause_set;
 
   assign core_events = {stream_restart,
                         ev_out_overflow,
@@ -468,7 +471,21 @@ module txnc #(
     .cause_set        (smp_cause_set)
   );
 
-  assign cause_set = {core_cause_set[5:4], smp_cause_set, core_cause_set[3:0]};
+  // RXC_CLIP has a transfer of its own beside the six other core causes
+  txnc_event_sync #(
+    .WIDTH (1)
+  ) u_clip_events (
+    .clk_source       (clk_core),
+    .source_stop      (event_stop_core),
+    .source_clear     (core_reset_apb_core),
+    .event_pulse      (ev_rx_clip),
+    .clk_apb          (clk_apb),
+    .rst_apb          (rst_apb),
+    .source_reset_apb (core_reset_apb),
+    .cause_set        (clip_cause_set)
+  );
+
+  assign cause_set = {clip_cause_set, core_cause_set[5:4], smp_cause_set, core_cause_set[3:0]};
 
   // APB slave
   txnc_apb u_apb (

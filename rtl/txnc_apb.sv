@@ -22,7 +22,7 @@ module txnc_apb (
   // Status from the other domains
   input  logic        core_reset_apb,
   input  logic        stream_up,
-  input  logic [7:0]  cause_set,
+  input  logic [8:0]  cause_set,
 
   // Request to the core registers
   output logic        request,
@@ -150,8 +150,8 @@ module txnc_apb (
   // APB-domain registers
   // ---------------------------------------------------------------------------
 
-  logic [7:0]  irq_status;
-  logic [7:0]  irq_enable;
+  logic [8:0]  irq_status;
+  logic [8:0]  irq_enable;
   logic        local_read_only;
   logic        local_mapped;
   logic        local_write;
@@ -166,8 +166,8 @@ module txnc_apb (
         local_rdata     = ID_VALUE;
         local_read_only = 1'b1;
       end
-      4'h1: local_rdata = {24'd0, irq_status};
-      4'h2: local_rdata = {24'd0, irq_enable};
+      4'h1: local_rdata = {23'd0, irq_status};
+      4'h2: local_rdata = {23'd0, irq_enable};
       4'h3: begin
         local_rdata     = {30'd0, !stream_up_apb, core_reset_apb};
         local_read_only = 1'b1;
@@ -181,9 +181,9 @@ module txnc_apb (
   // A cause raised in the cycle of its clear stays set
   always_ff @(posedge clk) begin
     if (rst) begin
-      irq_status <= 8'd0;
+      irq_status <= 9'd0;
     end else if (local_write && (paddr_q[5:2] == 4'h1)) begin
-      irq_status <= (irq_status & ~pwdata_q[7:0]) | cause_set;
+      irq_status <= (irq_status & ~pwdata_q[8:0]) | cause_set;
     end else begin
       irq_status <= irq_status | cause_set;
     end
@@ -191,9 +191,9 @@ module txnc_apb (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      irq_enable <= 8'd0;
+      irq_enable <= 9'd0;
     end else if (local_write && (paddr_q[5:2] == 4'h2)) begin
-      irq_enable <= pwdata_q[7:0];
+      irq_enable <= pwdata_q[8:0];
     end
   end
 

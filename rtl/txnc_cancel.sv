@@ -16,7 +16,8 @@ module txnc_cancel (
   output logic        out_wr,
   output logic        out_valid,
   output logic [15:0] out_i,
-  output logic [15:0] out_q
+  output logic [15:0] out_q,
+  output logic        clip
 );
 
   logic signed [16:0] difference_i;
@@ -24,19 +25,21 @@ module txnc_cancel (
   logic [15:0]        clean_i;
   logic [15:0]        clean_q;
   logic               subtract;
+  logic               saturate_i;
+  logic               saturate_q;
 
   assign difference_i = 17'($signed(d_i)) - 17'($signed(z_i));
   assign difference_q = 17'($signed(d_q)) - 17'($signed(z_q));
   assign subtract     = cfg_cancel_en && !held;
+  assign saturate_i   = difference_i[16] != difference_i[15];
+  assign saturate_q   = difference_q[16] != difference_q[15];
 
   always_comb begin
     clean_i = d_i;
     clean_q = d_q;
     if (subtract) begin
-      clean_i = (difference_i[16] != difference_i[15]) ? {difference_i[16], {15{!difference_i[16]}}}
-              : difference_i[15:0];
-      clean_q = (difference_q[16] != difference_q[15]) ? {difference_q[16], {15{!difference_q[16]}}}
-              : difference_q[15:0];
+      clean_i = saturate_i ? {difference_i[16], {15{!difference_i[16]}}} : difference_i[15:0];
+      clean_q = saturate_q ? {difference_q[16], {15{!difference_q[16]}}} : difference_q[15:0];
     end
   end
 
@@ -54,6 +57,15 @@ module txnc_cancel (
         out_i     <= rx_valid ? clean_i : '0;
         out_q     <= rx_valid ? clean_q : '0;
       end
+    end
+  end
+
+  // Clip event, a pulse with the output write that carries the clipped word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip <= 1'b0;
+    end else begin
+      clip <= entry_done && rx_valid && subtract && (saturate_i || saturate_q);
     end
   end
 

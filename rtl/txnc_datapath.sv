@@ -24,6 +24,7 @@ module txnc_datapath #(
   output logic                      out_valid,
   output logic [15:0]               out_i,
   output logic [15:0]               out_q,
+  output logic                      out_clip,
 
   // Registers and coefficients
   input  logic                      cfg_cancel_en,
@@ -286,7 +287,8 @@ module txnc_datapath #(
     .out_wr        (out_wr),
     .out_valid     (out_valid),
     .out_i         (out_i),
-    .out_q         (out_q)
+    .out_q         (out_q),
+    .clip          (out_clip)
   );
 
 endmodule

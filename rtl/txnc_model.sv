@@ -136,9 +136,14 @@ module txnc_model #(
       .product_q (product_q)
     );
 
-    // Products of steps 0 to 3 return in phases 2, 3, 0 and 1
+    // Products of steps 0 to 3 return in phases 2, 3, 0 and 1.
+    // The clear at reset keeps an unknown start value out of the four-state
+    // simulation, where the reload does not mask it
     always_ff @(posedge clk) begin
-      if (slot_phase == 2'd2) begin
+      if (rst) begin
+        sum_i <= '0;
+        sum_q <= '0;
+      end else if (slot_phase == 2'd2) begin
         sum_i <= SUM_WIDTH'($signed(product_i));
         sum_q <= SUM_WIDTH'($signed(product_q));
       end else begin

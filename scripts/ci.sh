@@ -9,18 +9,17 @@ cd "$(dirname "$0")/.."
 # Cores
 # ------------------------------------------------------------------------------
 
-# The first five steps run side by side on the 15 cores of the CI machine.
-# x_check takes two, for its clean and faulty simulations, and the bench of
-# release 1.1 (the ECO's patched copy) two.
+# The first four steps run side by side on the 15 cores of the CI machine.
+# x_check takes two, for its clean and faulty simulations.
 flow_threads=${THREADS:-6}
-function_cores=${FUNCTION_CORES:-5}
+function_cores=${FUNCTION_CORES:-7}
 coverage_cores=${COVERAGE_CORES:-2}
 
 # The checks start once all of those have ended
 check_jobs=4
 early_cores=6
 
-steps="function coverage x_check function_rxc_clip place checks early"
+steps="function coverage x_check place checks early"
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -45,7 +44,6 @@ run function signoff run signoff/txnc.toml --only lock,design,bench,mutants \
 run coverage signoff run signoff/txnc.toml --only coverage \
   -j "$coverage_cores" --out build/signoff/coverage &
 run x_check bash scripts/x_check.sh &
-run function_rxc_clip bash -c "make eco-src && signoff run signoff/txnc_rxc_clip.toml --only design,bench -j 2 --out build/signoff/function_rxc_clip" &
 run place make place-gp THREADS="$flow_threads" &
 wait
 

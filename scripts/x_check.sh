@@ -100,7 +100,17 @@ else
 
 fi
 
-iverilog -g2012 -o "$build/x_check.vvp" -s txnc_x_check_tb $sources "$src"/tb/txnc_x_check_tb.sv \
+# With X_CHECK_PROBE=1 the clean run also names every register of the
+# netlist that is still unknown at its end
+roots="-s txnc_x_check_tb"
+if [ "${X_CHECK_PROBE:-0}" = 1 ]; then
+  [ "$mode" = netlist ] || fail "the probe needs a netlist"
+  python3 "$root/scripts/x_probe.py" "$build/txnc.v" txnc "$build/x_probe.v" || fail "probe not written"
+  sources="$sources $build/x_probe.v"
+  roots="$roots -s txnc_x_probe"
+fi
+
+iverilog -g2012 -o "$build/x_check.vvp" $roots $sources "$src"/tb/txnc_x_check_tb.sv \
   > "$build/compile.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -v "sorry:\|Timing checks are not supported" "$build/compile.log" | head -20
@@ -124,7 +134,12 @@ fault_status=$?
 seconds=$(($(date +%s) - start))
 
 grep "^X_CHECK" "$build/clean.log"
-clean=$(tail -n 5 "$build/clean.log" | grep -c "^X_CHECK PASS$")
+if [ "${X_CHECK_PROBE:-0}" = 1 ]; then
+  grep -q "^X_PROBE [0-9]* of" "$build/clean.log" || fail "probe gave no count"
+  grep "^X_PROBE" "$build/clean.log" > "$build/probe.txt"
+  tail -n 1 "$build/probe.txt"
+fi
+clean=$(grep -v "^X_PROBE" "$build/clean.log" | tail -n 5 | grep -c "^X_CHECK PASS$")
 faulty=$(grep -c "^X_CHECK FAIL$" "$build/fault.log")
 echo "x_check: the run with unknown rx_i $([ "$faulty" -eq 1 ] && echo failed as it must || echo was not caught)"
 echo "x_check: $mode, $seconds s"

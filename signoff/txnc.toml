@@ -80,7 +80,7 @@ reason = "scan flops are swapped and stitched after floorplan; scan_out is tied 
 # ------------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_core_events.acknowledge", "u_core_events.request", "u_core_regs.acknowledge", "u_core_regs.cfg_out_level", "u_smp_events.acknowledge", "u_smp_events.request", "u_smp_in.read_gray", "u_smp_in.write_binary[3]", "u_smp_in.write_gray", "u_smp_out.read_gray", "u_smp_out.write_binary[4]", "u_smp_out.write_gray"]
+from   = ["u_apb.request", "u_clip_events.acknowledge", "u_clip_events.request", "u_core_events.acknowledge", "u_core_events.request", "u_core_regs.acknowledge", "u_core_regs.cfg_out_level", "u_smp_events.acknowledge", "u_smp_events.request", "u_smp_in.read_gray", "u_smp_in.write_binary[3]", "u_smp_in.write_gray", "u_smp_out.read_gray", "u_smp_out.write_binary[4]", "u_smp_out.write_gray"]
 reason = "levels, toggles and Gray pointers into two-flop synchronizers; the top bit of each binary write count equals the top bit of its Gray code"
 
 [[crossing]]
@@ -131,8 +131,8 @@ reason = "input FIFO words, read in clk_core only below the synchronized write p
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_smp_events.held", "u_core_events.held"]
-to     = ["u_smp_events.cause_set", "u_core_events.cause_set"]
+from   = ["u_smp_events.held", "u_core_events.held", "u_clip_events.held"]
+to     = ["u_smp_events.cause_set", "u_core_events.cause_set", "u_clip_events.cause_set"]
 reason = "held cause words, taken in clk_apb only after the synchronized request toggle"
 
 [[crossing]]

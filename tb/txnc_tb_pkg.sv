@@ -48,8 +48,14 @@ package txnc_tb_pkg;
   localparam int CAUSE_OUT_UNDERFLOW  = 5;
   localparam int CAUSE_OUT_OVERFLOW   = 6;
   localparam int CAUSE_STREAM_RESTART = 7;
-  localparam logic [31:0] CAUSE_MASK  = 32'hFF;
+  localparam int CAUSE_RXC_CLIP       = 8;
+  localparam logic [31:0] CAUSE_MASK  = 32'h1FF;
   localparam logic [31:0] FIFO_CAUSES = 32'h70;
+  localparam logic [31:0] CLIP_CAUSE  = 32'h100;
+
+  // Random traffic with cancellation can clip at any entry, so runs that do
+  // not aim at RXC_CLIP judge the other causes alone
+  localparam logic [31:0] OTHER_CAUSES = CAUSE_MASK & ~CLIP_CAUSE;
 
   // Sizes
   localparam int MAX_DEPTH     = 5;
@@ -117,6 +123,7 @@ package txnc_tb_pkg;
     longint      x_i, x_q, xr_i, xr_q, energy;
     longint      y_i, y_q, z_i, z_q, c_i, c_q;
     bit          c_valid;
+    bit          clipped;
 
     function new();
       real angle;
@@ -242,10 +249,12 @@ package txnc_tb_pkg;
       z_q = saturate(sum_q >>> 14, 16);
 
       // Canceller
-      held = entry < hold_entries;
+      held    = entry < hold_entries;
+      clipped = 1'b0;
       if (cancel_en && !held) begin
-        c_i = saturate(d_i - z_i, 16);
-        c_q = saturate(d_q - z_q, 16);
+        c_i     = saturate(d_i - z_i, 16);
+        c_q     = saturate(d_q - z_q, 16);
+        clipped = rx_valid && (c_i != d_i - z_i || c_q != d_q - z_q);
       end else begin
         c_i = d_i;
         c_q = d_q;

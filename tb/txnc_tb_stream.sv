@@ -51,6 +51,12 @@ module txnc_tb_stream
   logic [31:0] period_rx  [BLOCK_ENTRIES];
   longint      period_start;
 
+  // One entry of its own, in place of the traffic at input cycle shot_cycle
+  longint      shot_cycle;
+  logic [31:0] shot_ref;
+  logic [31:0] shot_rx;
+  bit          shot_rx_valid;
+
   datapath_model model;
   datapath_model plant;
 
@@ -75,6 +81,16 @@ module txnc_tb_stream
   bit          pending_cancel;
   logic [31:0] pending_model  [MAX_MODEL];
   logic [31:0] pending_filter [FILTER_TAPS];
+
+  // The shot entry as driven and as compared
+  bit     shot_seen;
+  bit     shot_clipped;
+  longint shot_in_ps;
+  longint shot_out_ps;
+
+  // Clipped entries of the model, and the output time of the last one
+  longint clips;
+  longint last_clip_ps;
 
   int     checks;
   int     errors;
@@ -113,6 +129,16 @@ module txnc_tb_stream
     rx_on             = 1'b0;
     noise_amplitude   = 0;
     period_start      = 0;
+    shot_cycle        = -1;
+    shot_ref          = '0;
+    shot_rx           = '0;
+    shot_rx_valid     = 1'b0;
+    shot_seen         = 1'b0;
+    shot_clipped      = 1'b0;
+    shot_in_ps        = 0;
+    shot_out_ps       = 0;
+    clips             = 0;
+    last_clip_ps      = 0;
     state             = SB_IDLE;
     state_after_align = SB_LOCKED;
     align_floor       = 0;
@@ -183,6 +209,16 @@ module txnc_tb_stream
     pending_cancel = cancel;
     pending_model  = model_words;
     pending_filter = filter_words;
+  endfunction
+
+  // Place one entry at input cycle at_cycle
+  function automatic void shot(longint at_cycle, logic [31:0] ref_word, logic [31:0] rx_word, bit valid);
+    shot_cycle    = at_cycle;
+    shot_ref      = ref_word;
+    shot_rx       = rx_word;
+    shot_rx_valid = valid;
+    shot_seen     = 1'b0;
+    shot_clipped  = 1'b0;
   endfunction
 
   function automatic void clear_residual();
@@ -262,6 +298,16 @@ module txnc_tb_stream
       next_rxv  = 1'b1;
     end
 
+    if (cycle == shot_cycle) begin
+      next_ref_i = shot_ref[15:0];
+      next_ref_q = shot_ref[31:16];
+      next_txv   = 1'b1;
+      next_rx_i  = shot_rx[15:0];
+      next_rx_q  = shot_rx[31:16];
+      next_rxv   = shot_rx_valid;
+      shot_in_ps = longint'($realtime / 1ps);
+    end
+
     slot             = int'(cycle % LOG_SIZE);
     log_ref_i[slot]  = next_ref_i;
     log_ref_q[slot]  = next_ref_q;
@@ -293,6 +339,15 @@ module txnc_tb_stream
       model.filter_coef = pending_filter;
     end
     model.step(log_ref_i[slot], log_ref_q[slot], log_txv[slot], log_rx_i[slot], log_rx_q[slot], log_rxv[slot]);
+    if (model.clipped) begin
+      clips++;
+      last_clip_ps = longint'($realtime / 1ps);
+    end
+    if (in_cycle == shot_cycle) begin
+      shot_seen    = 1'b1;
+      shot_clipped = model.clipped;
+      shot_out_ps  = longint'($realtime / 1ps);
+    end
   endtask
 
   function automatic longint find_tag(longint first, longint last);

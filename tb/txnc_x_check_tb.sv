@@ -194,7 +194,7 @@ module txnc_x_check_tb;
     apb_access(1'b1, 12'h100, 32'h0000_4000);
     apb_access(1'b1, 12'h180, 32'h0000_4000);
     apb_access(1'b1, 12'h040, 32'h1);
-    apb_access(1'b1, 12'h008, 32'hFF);
+    apb_access(1'b1, 12'h008, 32'h1FF);
     apb_access(1'b0, 12'h000, 32'h0);
     apb_access(1'b0, 12'h044, 32'h0);
     apb_access(1'b0, 12'h3F0, 32'h0);

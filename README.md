@@ -13,24 +13,20 @@ macros.
 
 ![Routed block of release 1.0.1: standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py; the picture of run 014 equals that of run 009)](runs/routed.png)
 
-**Status: release 1.1 adds interrupt cause 8, RXC_CLIP, by a functional
-ECO on the routed block of release 1.0.1, and is signed off: run 017, one
-`make signoff THREADS=10` in a clean clone at commit 9760120, gave
-`SIGNOFF PASS txnc-rxc_clip: 28 passed` and `SIGNOFF PASS txnc: 28
-passed`. Under the release bars (`--release`) it gave `SIGNOFF PASS txnc-rxc_clip: 29 passed`.**
-Run 017 rebuilt the base from synthesis (its final DEF equal to runs 014
-and 016), applied the ECO, adding 356 cells and removing, resizing or
-moving none, and routed only the 489 nets that it touched, with 0 router
-markers in 834 s at a peak of 18.4 GB (runs/017_release_1_1.rst,
-runs/RELEASE_1.1.rst). The router's 554 markers on the unchanged block
-come from its reading of tapered clock pin stubs at the clock rule's double
-spacing, so the ECO route holds every untouched net as fixed wiring
-(runs/015_eco_rxc_clip.rst); run 015's shorts and run 016's slew misses are mended
-by b919ada and 8d07e3b (runs/016_release_1_1.rst). Release 1.0.1 is run 014
-(one `make signoff THREADS=10` in a clean clone at commit fe8a43e,
-`SIGNOFF PASS`, and `SIGNOFF PASS` under the release bars;
-runs/RELEASE_1.0.1.rst). Release 1.0 (run 010, commit 145037e) stays on
-record.
+**Status: release 1.2 is being built. It is a new base from synthesis with
+interrupt cause 8, RXC_CLIP, in the RTL and the model's lane sums cleared by
+the core reset, so that the four-state check can pass on the netlist. Its
+figures follow from one `make signoff` in a clean clone.** The RTL of
+release 1.2 passes the bench (18 of 18 items with test=clip), coverage
+(99.887% of lines, 99.890% of branches) and the mutant draws (28 of 30, 17
+of 20), and its synthesized netlist passes the four-state check (1,140
+checks, 0 unknown), where release 1.1's synthesized netlist failed 386
+(Verification Plan, section 5). Release 1.1 (run 017, commit 9760120) added
+RXC_CLIP by a functional ECO on release 1.0.1 and is signed off, as is
+release 1.0.1 (run 014, commit fe8a43e), each with `SIGNOFF PASS` in `make
+signoff` and under the release bars. Both ended `make signoff` with the
+four-state step failed. Release 1.0 (run 010, commit 145037e) stays on
+record. The section on releases below gives the commands that rebuild each.
 
 ## Targets and results
 
@@ -72,7 +68,9 @@ Closed:
   fault (runs/008_bench_restart.txt), and 8c0cc84 takes the always-zero
   bits of the first-order term out of lane 0 of the model
   (runs/013_rtl_points.txt; Design Review Record, PF-5). The RTL of
-  release 1.1 is rtl/ with eco/rxc_clip.patch applied.
+  release 1.1 was rtl/ of 9760120 with its eco/rxc_clip.patch applied. That
+  change is now in rtl/ (release 1.2), together with the clear of the
+  model's lane sums at reset.
 - Self-checking testbench with coverage and mutants above their bars, for
   both releases. The RXC_CLIP tests (test=clip, seven parts) were written
   from the specification alone and fail on release 1.0's RTL.
@@ -103,7 +101,7 @@ Closed:
 Open (signoff/pending lists the sign-off items):
 
 - The four-state check on release 1.0.1's routed netlist fails (and on
-  release 1.1's), so `make signoff` ends with two project steps failed
+  release 1.1's; release 1.2 clears the model's lane sums for it), so `make signoff` ends with two project steps failed
   (run 017): rxc_i and rxc_q are unknown in 266 of 1,140 checks (386 on
   release 1.1). Bit 40 of the q sums of model lanes 1 and 2 stays
   unknown in the Icarus gate simulation, because their synthesized
@@ -155,16 +153,30 @@ on this machine (15 cores, 47 GB) in runs 014 and 016.
 | Command | What it does | Time, memory |
 |---|---|---|
 | `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 23 min 52 s alone (44dc3cf), 19 min 45 s at nice 19 beside run 014 (fe8a43e), 9 GB |
-| `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail) and `signoff run --early` on the legalized global placement | as above |
-| `make signoff THREADS=10` | the whole build of release 1.0.1 from synthesis to GDS into build/flow (detailed route at most 6 threads) and of release 1.1 on it into build/eco/flow, then `signoff run` of signoff/txnc.toml and signoff/txnc_rxc_clip.toml side by side beside the project's routed checks of both (with the ECO's spoiled report), skew schedule, scan shift simulation and four-state check | 4 h 42 min, 43.0 GB in the base's detailed route (run 017): base to GDS 2 h 42 min, ECO stages 65 min, both sign-offs and the project steps 56 min |
-| `make place`, `make grt`, `make gds` | release 1.0.1 alone: the flow up to placement, global route or GDS (the commands that build release 1.0.1, whose files the ECO leaves as they are) | as in the row above |
+| `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check of the RTL beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail), the ECO patch reader check and `signoff run --early` on the legalized global placement | as above |
+| `make signoff THREADS=10` | release 1.2 from synthesis to GDS into build/flow (detailed route at most 6 threads), then `signoff run signoff/txnc.toml` beside the project's steps: routed checks (with the spoiled inputs), skew schedule, scan shift simulation, and the four-state check on the synthesized and the routed netlist. `--record` is passed only when runs/signoff.csv has no row of the level | base to GDS 2 h 41 min and 43.0 GB in detailed route (run 017); the rest follows from release 1.2's run |
+| `make place`, `make grt`, `make gds` | the flow up to placement, global route or GDS. Each stage is redone when the content of its inputs changes (checksums in build/flow/stamps), not their dates | as in the row above |
 | `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release` | the release bars on the built block | 32 min 18 s (run 014) |
-| `signoff run signoff/txnc_rxc_clip.toml --release -j 10 --out build/signoff_release_rxc_clip` | the release bars on release 1.1, after runs/signoff.csv has its rows | 31 min 30 s (run 017) |
-| `make eco THREADS=10` | release 1.1 on the base's routed database: patch, synthesis of the patched RTL, generator, apply, route rounds of the touched nets, splice, flavor-swap check and final report into build/eco/flow (`make eco-gds` adds the GDS) | run 017: apply 8 to 9 min a round, each route round about 14 min at 6 threads with a peak of 18.4 GB (two rounds), final report and GDS about 12 min |
-| `make eco-paths` | slack of the paths into, from and through the new cells, per corner and mode, on the ECO's sign-off parasitics | 407 s at 4 threads on run 017's block (runs/017_release_1_1.rst, section 3) |
+| `make eco ECO_NAME=name ECO_BASE=build/flow` | a functional ECO on a routed base: eco/name.patch applied to a copy of the sources, its synthesis, the generator (eco/name.json), apply, route rounds of the touched nets, splice, flavor-swap check and final report into build/eco/flow (`make eco-gds` adds the GDS). No ECO is configured for release 1.2, and every ECO target stops without ECO_NAME | release 1.1 (run 017): apply 8 to 9 min a round, each route round about 14 min at 6 threads with a peak of 18.4 GB, final report and GDS about 12 min |
+| `make eco-paths ECO_NAME=name` | slack of the paths into, from and through an ECO's new cells, per corner and mode, on its sign-off parasitics | 407 s at 4 threads on run 017's block |
 | `make check-eco-patches` | the ECO apply step's reader of routed patches on a written DEF and on a spoiled copy that it must refuse (tclsh, part of `make check`) | under 1 s |
-| `make handoff-eco THREADS=4` | the hand-off views of release 1.1 into build/handoff_rxc_clip, after a sign-off run of signoff/txnc_rxc_clip.toml | 15 min 36 s at 4 threads beside the release run (run 017) |
+| `make handoff-eco ECO_NAME=name THREADS=4` | the hand-off views of an ECO'd block into build/handoff_name, after its sign-off run | 15 min 36 s at 4 threads (release 1.1, run 017) |
 | `make handoff THREADS=4` | GDS, LEF, a Liberty model and its early view per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check and its spoiled inputs | 18 min 36 s at 4 threads beside the release run (run 014), after a sign-off run, whose parasitics it copies, and before the next, which empties them |
+| `make loop-slack` | placed setup slack at the slow corner of the lane-sum loops of the model and the filter, beside the worst clk_core path (scripts/loop_slack.tcl) | about 2 min |
+| `make stages` | time, peak memory and database checksum of each flow stage (the flow's `elapsed` report) | seconds |
+| `X_CHECK_PROBE=1 bash scripts/x_check.sh netlist FILE` | the four-state check of a netlist, with the probe that names every register still unknown at the end of the run | about 1 min |
+
+## Releases
+
+Each release is rebuilt from the commit that built it, and its release bars
+ran on a later commit that changed no input of the flow. The commands are
+run in a clean clone with `build/` linked to an empty folder.
+
+| Release | Built at | Commands |
+|---|---|---|
+| 1.0.1 (run 014) | fe8a43e | `git checkout fe8a43e && make signoff THREADS=10`, then `git checkout bbd9360` (the testbench of the release bars) and `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release`, and `make handoff THREADS=4` |
+| 1.1 (run 017) | 9760120 | `git checkout 9760120 && make signoff THREADS=10` (the base, the ECO and both sign-offs), then `git checkout 52923e8` (the record rows of txnc-rxc_clip) and `signoff run signoff/txnc_rxc_clip.toml --release -j 10 --out build/signoff_release_rxc_clip`, and `make handoff-eco THREADS=4` |
+| 1.2 | main | `make signoff THREADS=10`, which writes the rows of `txnc` to runs/signoff.csv; once they are committed, `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release` and `make handoff THREADS=4` |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
 committed. Without it, `make` builds into a plain `build/` folder.
