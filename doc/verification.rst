@@ -203,14 +203,16 @@ Run (plusargs)              Checks                                              
                             block abandons it without a swap, and the next filter refit
                             reloads from a full-scale DELTA and trips at its first
                             update word
-+test=clip                  seven parts, each from its own power-on (+part=NAME runs       RXC_CLIP, CL-3 to
++test=clip                  eight parts, each from its own power-on (+part=NAME runs       RXC_CLIP, CL-3 to
                             one): registers (bit 8 of IRQ_STATUS RW1C and of IRQ_ENABLE    CL-7, CL-9
                             RW, bits 31 to 9 zero, irq with bit 8), definition (I and Q
                             alone, both, each sign, exactly 32767 and -32768, rx_valid
                             clear), run (a clip in every slot), clear_race (36 clips
                             swept across a write of 1 to bit 8), apb_reset, core_reset
                             (a clip pending or in flight at rst_core_n, and the first
-                            clip after it) and hold (CANCEL_EN 0, the estimate hold
+                            clip after it), reset_sweep (rst_core_n in each of 48
+                            clk_core cycles across one clip's transfer, the ends
+                            judged) and hold (CANCEL_EN 0, the estimate hold
                             after rst_smp_n with REFIT_EN clear and set)
 ==========================  =============================================================  ====================
 
@@ -237,15 +239,59 @@ of branches, with every line and branch of txnc_cancel, txnc_apb,
 txnc_event_sync and txnc_datapath reached, and the mutant draw caught 28 of
 30 and 17 of 20.
 
-One mutant of an extra draw (seed 4) survived in the new wiring:
-u_clip_events.source_reset_apb stuck at 0. It removes one clk_apb cycle of
-tracking at the start of a core reset, in which a clip is lost with or
-without it, and the source clears its held word together with the request.
-A test would have to place the request toggle within that one cycle, which
-the ports do not show. Whether the mutant can be seen at the ports at all is
-decided by a proof or by a directed case that places the toggle in that
-cycle. If it can, the bench takes that case, and if not, it stays a listed
-survivor with that reason. It is no reason for an RTL change.
+One mutant of an extra draw (seed 4) survives. It is reported under the net
+name u_clip_events.source_reset_apb, but the gate that it changes is the OR
+that forms track in u_core_events, because both event receivers take the
+same reset copy core_reset_apb and the draw names that net by one of its
+aliases. Only the input of the OR is stuck, so release_delay still loads
+from the reset copy, and tracking is lost in exactly one clk_apb cycle, the
+first in which the APB side sees core_reset_apb. In that cycle the mutant
+takes a waiting toggle and stores the held word of the core events. While
+clk_core runs, the source clears that word at most three clk_core cycles
+(2.8 ns) after the copy rises, so the word is zero at the clk_apb edge that
+stores it, no cause is set, and the acknowledge ends as in the design. The
+ports differ only when clk_core is stopped, or slower than a third of
+clk_apb, across that edge while a core event is in flight. The mutant then
+delivers the event and the design drops it. The Interface Specification
+(section 5.2) leaves a transfer in flight at a core reset delivered or lost,
+so no test may judge it, and the mutant stays a listed survivor.
+
+Four copies of the RTL were simulated against the design: the drawn mutant,
+the same OR input stuck in u_clip_events, and the source reset input tied
+low in each instance, which removes the whole tracking window. In the STREAM_RESTART
+case, clk_apb is paused so that the toggle of STREAM_RESTART and the reset
+copy reach clk_apb in the same cycle, and rst_core_n asserts with clk_core
+running or stopped for 60 ns. The results are given in the following table.
+
+====================================  ===============  ===============  ==============  ==============
+Copy                                  STREAM_RESTART,  STREAM_RESTART,  test=clip       test=clip
+                                      clk_core runs    clk_core stops   core_reset      reset_sweep
+====================================  ===============  ===============  ==============  ==============
+Design                                lost             lost             passes          passes
+OR input stuck, u_core_events         lost             delivered        passes          same outcomes
+(the drawn mutant)
+OR input stuck, u_clip_events         lost             lost             fails, pass 2   same outcomes
+Reset input tied low, u_core_events   lost             delivered        passes          same outcomes
+Reset input tied low, u_clip_events   lost             lost             fails, pass 2   same outcomes
+====================================  ===============  ===============  ==============  ==============
+
+The part reset_sweep of +test=clip asserts rst_core_n for its minimum length
+in each of 48 clk_core cycles from 40 ns after a clipping entry is driven,
+which spans the transfer of its clip to clk_apb. Inside that window either
+outcome is accepted. One more step before the entry must leave bit 8 clear,
+and one 225 ns after it, more than 100 ns after the entry's output, must
+leave it set. No other cause may be raised, and the first clip after every
+release must set bit 8. On the design, 20 to 22 of the 48 steps kept the
+clip and the others lost it. Every copy above gave the design's outcome in
+each of the 48 steps. The part adds 0.4 s to the clip run.
+
+Two checks of the bench judge an outcome that section 5.2 of the Interface
+Specification leaves free. Pass 2 of core_reset expects a clip in flight at
+rst_core_n to be lost, and the resets run expects the same of core events
+pending or in flight. Both pass on the RTL, and pass 2 is what catches the
+two u_clip_events copies above. A design that delivered such an event would
+fail them while meeting the specification, so this is a listed weakness of
+the bench and not a limit on the design.
 
 4 Results
 =========

@@ -34,7 +34,8 @@ set paths [find_timing_paths -path_group clk_core -sort_by_slack -group_path_cou
 if {[llength $paths] != 1} {
   error "loop_slack: no clk_core path"
 }
-puts $out [format "%-32s %9s %9s" clk_core - [sta::format_time [[lindex $paths 0] slack] 1]]
+set path [lindex $paths 0]
+puts $out [format "%-32s %9s %9s  %s" clk_core - [sta::format_time [$path slack] 1] [get_full_name [$path pin]]]
 close $out
 report_checks -through [get_pins -of_objects [get_cells u_datapath/u_model/gen_lane*sum_*] -filter "name == D"] \
   -path_delay max -format full_clock_expanded -digits 1

@@ -2539,6 +2539,103 @@ module txnc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // rst_core_n swept across the transfer of one clip
+  // ---------------------------------------------------------------------------
+  // rst_core_n asserts in each clk_core cycle of a window around the transfer
+  // of the clip to clk_apb, which starts about 50 ns after the entry is
+  // driven, and where either outcome is accepted. Two more steps judge the
+  // ends: a reset before the entry leaves the bit clear, and one more than
+  // 100 ns after the entry's output leaves it set. Every step ends with the
+  // first clip after the release.
+  localparam int     RESET_SWEEP_STEPS    = 48;
+  localparam longint RESET_SWEEP_FIRST_PS = 40000;
+  localparam longint RESET_EARLY_PS       = -8000;
+  localparam longint RESET_LATE_PS        = 225000;
+
+  task automatic clip_core_reset_sweep();
+    logic [31:0] causes;
+    longint      drive_ps;
+    longint      offset_ps;
+    longint      start_ps;
+    longint      release_cycle;
+    longint      previous_in_ps;
+    bit          driven;
+    bit          arrived;
+    int          earlier;
+    int          later;
+    int          kept;
+    int          lost;
+
+    earlier = 0;
+    later   = 0;
+    kept    = 0;
+    lost    = 0;
+    clip_start();
+    for (int step = -1; step <= RESET_SWEEP_STEPS; step++) begin
+      if (step < 0) begin
+        offset_ps = RESET_EARLY_PS;
+      end else if (step == RESET_SWEEP_STEPS) begin
+        offset_ps = RESET_LATE_PS;
+      end else begin
+        offset_ps = RESET_SWEEP_FIRST_PS + longint'(step) * core_period_fs / 1000;
+      end
+      clear_clip();
+      wait_ns(20);
+      read_causes(causes);
+      check(causes == 32'h0, $sformatf("causes %h before reset step %0d", causes, step));
+
+      // Entry and reset
+      @(negedge clk_smp);
+      drive_ps       = longint'($realtime / 1ps) + 19 * smp_period_fs / 1000;
+      previous_in_ps = u_stream.shot_in_ps;
+      u_stream.shot(u_stream.cycle + 20, clip_ref_word(), clip_rx_word(), 1'b1);
+      wait_until_ps(drive_ps + offset_ps);
+      rst_core_n = 1'b0;
+      start_ps   = longint'($realtime / 1ps);
+      driven     = u_stream.shot_in_ps != previous_in_ps;
+      arrived    = u_stream.shot_seen && u_stream.shot_out_ps + 100000 < start_ps;
+      u_stream.stop();
+      wait_until_ps(start_ps + 100000);
+      @(negedge clk_core);
+      rst_core_n    = 1'b1;
+      release_cycle = u_stream.cycle;
+      realign(release_cycle, 0, 1'b0);
+      wait_core_ready();
+      wait_aligned("clip after a reset step");
+      wait_ns(100);
+      read_causes(causes);
+      check((causes & ~CLIP_CAUSE) == 32'h0, $sformatf("causes %h after reset step %0d", causes, step));
+
+      // Outcome by the entry's place against the reset
+      if (!driven) begin
+        earlier++;
+        check(!causes[CAUSE_RXC_CLIP], $sformatf("RXC_CLIP set by reset step %0d, ahead of its entry", step));
+      end else if (arrived) begin
+        later++;
+        check(causes[CAUSE_RXC_CLIP], $sformatf("RXC_CLIP lost by reset step %0d, %0d ps after the output",
+                                                step, start_ps - u_stream.shot_out_ps));
+      end else if (causes[CAUSE_RXC_CLIP]) begin
+        kept++;
+      end else begin
+        lost++;
+      end
+
+      // First clip after the release
+      clear_clip();
+      clip_program(CTRL_CANCEL_EN);
+      read_causes(causes);
+      check(causes == 32'h0, $sformatf("causes %h before the first clip after reset step %0d", causes, step));
+      clip_shot(clip_ref_word(), clip_rx_word(), 1'b1, 2);
+      wait_ns(100);
+      read_causes(causes);
+      check(causes == CLIP_CAUSE, $sformatf("causes %h after the first clip after reset step %0d", causes, step));
+    end
+    $display("note: rst_core_n across a clip: %0d before the entry, %0d after its arrival, %0d in between kept, %0d lost",
+             earlier, later, kept, lost);
+    check(earlier == 1 && later == 1, "the end steps of the reset sweep missed their side of the clip");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // CANCEL_EN clear and the estimate hold
   // ---------------------------------------------------------------------------
   task automatic clip_hold();
@@ -2666,6 +2763,7 @@ module txnc_tb;
     if (part == "all" || part == "clear_race") clip_clear_race();
     if (part == "all" || part == "apb_reset")  clip_apb_reset();
     if (part == "all" || part == "core_reset") clip_core_reset();
+    if (part == "all" || part == "reset_sweep") clip_core_reset_sweep();
     if (part == "all" || part == "hold")       clip_hold();
   endtask
 
