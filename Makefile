@@ -248,6 +248,12 @@ skew-schedule-bad: $(CHECK_RESULTS)/6_final.odb
 early: $(PLACED)
 	signoff run signoff/txnc.toml --early $< -j $(THREADS)
 
+# Slew limits at global route with the global route's parasitics, clock
+# nets included, which the flow's repair leaves alone
+.PHONY: grt-slew
+grt-slew: $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=scripts/grt_slew.tcl RUN_LOG_NAME_STEM=grt_slew TXNC_ODB=$<
+
 # Placed setup slack of the model's and the filter's lane-sum loops at the
 # slow corner, against the worst clk_core path
 .PHONY: loop-slack

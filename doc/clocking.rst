@@ -76,14 +76,16 @@ arrival, plus the gate and its own tree, lands its registers on the free
 registers' mean. Large gates are split into copies of at most 200 loads
 within 50 um, each at the centre of its loads, so that no gated tree is
 deeper than three levels; loads on both sides of a macro go to different
-copies, so that no gated tree is centred on a macro. Three rules keep long
+copies, so that no gated tree is centred on a macro. Four rules keep long
 wires off the tree:
 
 - a macro clock pin or port register whose tap lies more than 25 um away
   is fed through an SLVT BUFx12 beside the tap, so that its wire hangs on
   a buffer of its own and not on a net that also clocks gates or registers;
-- a leaf whose loads spread more than 30 um from their centre is split,
-  down to single loads;
+- a leaf whose loads spread more than 30 um from their centre, or lie on
+  both sides of a macro, is split, down to single loads;
+- a net feeding leaves whose loads are a third or more split buffers and
+  spread more than 50 um is split the same way;
 - a register that hangs on an upper net among leaf buffers, further than
   30 um from its driver, gets a buffer of its own on that net.
 

@@ -266,7 +266,15 @@ and a leaf whose loads still spread further is split in two along its longer
 side, with a second buffer of the same cell, until each half lies within
 30 um (down to single loads since run 008, where a leaf of six capture
 registers spread over 150 um). A register left on an upper net, more than
-30 um from its driver, gets a buffer of its own on that net. A pin whose
+30 um from its driver, gets a buffer of its own on that net. A leaf whose
+loads lie on both sides of a macro is split at the macro whatever its
+spread, since its wire must go round the macro: in run 018 such a leaf of
+30 registers, across a 17 um capture bank, routed with five times the wire
+capacitance of its neighbour, and its registers missed hold by 48 ps at
+FF. Each split hangs one more buffer on the net that feeds the leaf, so a
+feeding net whose loads are a third or more split buffers and spread more
+than 50 um is split the same way: in run 018 the level-1 net of clk_fh fed
+19 leaf buffers over 125 um and reached 459 ps of routed slew. A pin whose
 tap lies more than 25 um away is fed through an SLVT BUFx12 beside the
 tap, so that its long wire never loads a tree net: in run 008 two such
 wires on one leaf net slowed the engine gate that the net also fed.

@@ -534,7 +534,10 @@ registers of the engine, the capture path and the memories' neighbours,
 which this short run never loads and which reach no output in it.
 The check itself is unchanged. Its run on the synthesized netlist is step
 x_synth of ``make signoff``, and its run on the routed database is step
-x_netlist.
+x_netlist. With the clear, the check passed on the synthesized netlist of
+commit 2966e19 and on the routed netlist of run 018 (its 6_1_fill.odb,
+before the flow's ECO added 13 hold buffers): 1,140 checks, 0 unknown, and
+the run with unknown receive samples failed, as it must.
 
 Icarus treats an unknown condition of an ``if`` as false, so an unknown
 synchronized reset can still give known outputs in this simulation. The

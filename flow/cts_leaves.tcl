@@ -127,22 +127,73 @@ proc place_centre {inst centre} {
   $inst setPlacementStatus PLACED
 }
 
+# A net whose loads lie on both sides of a macro is split at the macro
+# whatever its spread, because its wire must go round the macro. In run 018
+# a leaf of 30 registers spread only 26.5 um from its centre, but across
+# the 17 um of a capture bank, and its routed wire came to 31 fF and 8.5
+# kOhm against 6 fF and 2.8 kOhm on its neighbour. Its registers' clock
+# arrived late enough to miss hold by 48 ps at FF.
+set ::leaf_macros {}
+foreach inst [$::leaf_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::leaf_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc macro_cut {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set low_x  [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y  [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  foreach box $::leaf_macros {
+    lassign $box x0 y0 x1 y1
+    if {$low_x < $x0 && $high_x > $x1 && $low_y < $y1 && $high_y > $y0} {
+      return [list 1 [expr {($x0 + $x1) / 2}]]
+    }
+    if {$low_y < $y0 && $high_y > $y1 && $low_x < $x1 && $high_x > $x0} {
+      return [list 2 [expr {($y0 + $y1) / 2}]]
+    }
+  }
+  return {}
+}
+
 set ::leaf_splits 0
+set ::leaf_macro_splits 0
 proc split_leaf {net limit_um} {
   set driver [[$net getFirstOutput] getInst]
   set points [load_points $net]
-  set centre [centre_of $points]
-  if {[llength $points] < 2 || [spread_of $points $centre] <= $limit_um} {
+  if {[llength $points] < 2} {
     return
   }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set points [lsort -real -index $axis $points]
-  set half [expr {[llength $points] / 2}]
-  set kept  [lrange $points 0 [expr {$half - 1}]]
-  set moved [lrange $points $half end]
+  set cut [macro_cut $points]
+  if {![llength $cut] && [spread_of $points [centre_of $points]] <= $limit_um} {
+    return
+  }
+  if {[llength $cut]} {
+    lassign $cut axis at
+    set kept {}
+    set moved {}
+    foreach point $points {
+      if {[lindex $point $axis] < $at} {
+        lappend kept $point
+      } else {
+        lappend moved $point
+      }
+    }
+    incr ::leaf_macro_splits
+  } else {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set kept  [lrange $points 0 [expr {$half - 1}]]
+    set moved [lrange $points $half end]
+  }
 
   incr ::leaf_splits
   set buffer [odb::dbInst_create $::leaf_block [$driver getMaster] "[$driver getName]_split$::leaf_splits"]
@@ -187,7 +238,8 @@ proc split_leaves {limit_um} {
   foreach net $nets {
     split_leaf $net $limit_um
   }
-  puts [format "cts_leaves: %d leaf buffers added by splits" [expr {$::leaf_splits - $before}]]
+  puts [format "cts_leaves: %d leaf buffers added by splits, %d of them at a macro" \
+    [expr {$::leaf_splits - $before}] $::leaf_macro_splits]
 }
 
 # A register that the tree builder hung on an upper net, among the leaf
@@ -257,6 +309,54 @@ proc hang_far_registers {limit_um} {
   puts "cts_leaves: $added buffers added for registers on upper nets"
 }
 
+# Each split hangs one more buffer and wire on the net that feeds the
+# leaf, which the tree builder never sized for. In run 018 the level-1 net
+# of clk_fh fed 19 leaf buffers, 9 of them from splits, over 125 um, and
+# its routed slew reached 459 ps against 320. A feeding net whose loads are
+# buffers, a third or more of them from splits, and whose loads spread
+# further than the limit from their centre is split the same way, so that
+# each half has a driver of its own at the same depth.
+proc split_feeders {limit_um} {
+  set nets {}
+  foreach net [$::leaf_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]] || [string match *_trim* [$driver getName]]
+        || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set points [load_points $net]
+    set buffers 0
+    set splits 0
+    foreach point $points {
+      set inst [[lindex $point 0] getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        incr buffers
+        if {[string match *_split* [$inst getName]]} {
+          incr splits
+        }
+      }
+    }
+    if {[llength $points] < 4 || 2 * $buffers < [llength $points] || 3 * $splits < [llength $points]} {
+      continue
+    }
+    if {[spread_of $points [centre_of $points]] > $limit_um} {
+      lappend nets $net
+    }
+  }
+  set before $::leaf_splits
+  foreach net $nets {
+    puts [format "cts_leaves: feeding net %s, %d loads, spread %.1f um" [$net getName] \
+      [llength [load_points $net]] [spread_of [load_points $net] [centre_of [load_points $net]]]]
+    split_leaf $net $limit_um
+  }
+  puts [format "cts_leaves: %d feeding nets split, %d buffers added" [llength $nets] \
+    [expr {$::leaf_splits - $before}]]
+}
+
 relocate_leaves 30.0
 split_leaves 30.0
 hang_far_registers 30.0
+split_feeders 50.0

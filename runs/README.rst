@@ -47,6 +47,10 @@ Run    Commit    Stage reached         WNS (ps)  TNS (ns)     Hold (ps)  Overflo
        (ECO)     and ECO, one make     (extr.)   (extr.)      (FF)                          cells       cells
                  signoff, SIGNOFF
                  PASS
+018    2966e19   clean clone to        +9.1      not read     -48.1      0         0, -     143,433     19,127
+       (RTL)     detailed route, the   (flow                  (FF,                          (GRT)       cells
+                 flow's ECO; stopped   ECO)                   flow                                      (GRT)
+                 (clk_fh slew 459 ps)                         ECO)
 =====  ========  ====================  ========  ===========  =========  ========  =======  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -97,6 +101,13 @@ THREADS=10`` that built the base from synthesis (equal to run 014's in
 DEF), applied the ECO at b919ada and signed both off (016_release_1_1.rst,
 016_signoff_summary.txt). Release 1.0.1 passed again; release 1.1 failed
 signal slew. Its ECO trials in run 015's clone are in the same record.
+
+Run 018 is the first build of release 1.2 from a clean clone at 2966e19,
+with cause 8 in the RTL and the model's lane sums cleared at reset. It was
+stopped in the flow's ECO route, before sign-off, on a slew miss of the
+clk_fh tree. The four-state check passed on its routed netlist, and the
+trial of the tree change at global route is in the same record
+(018_release_1_2.rst).
 
 Run 017 is release 1.1 from a clean clone at 9760120, with the repair
 after the apply step's moves of 8d07e3b: one ``make signoff THREADS=10``

@@ -13,114 +13,133 @@ macros.
 
 ![Routed block of release 1.0.1: standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py; the picture of run 014 equals that of run 009)](runs/routed.png)
 
-**Status: release 1.2 is being built. It is a new base from synthesis with
-interrupt cause 8, RXC_CLIP, in the RTL and the model's lane sums cleared by
-the core reset, so that the four-state check can pass on the netlist. Its
-figures follow from one `make signoff` in a clean clone.** The RTL of
-release 1.2 passes the bench (18 of 18 items with test=clip), coverage
-(99.887% of lines, 99.890% of branches) and the mutant draws (28 of 30, 17
-of 20), and its synthesized netlist passes the four-state check (1,140
-checks, 0 unknown), where release 1.1's synthesized netlist failed 386
-(Verification Plan, section 5). Release 1.1 (run 017, commit 9760120) added
-RXC_CLIP by a functional ECO on release 1.0.1 and is signed off, as is
-release 1.0.1 (run 014, commit fe8a43e), each with `SIGNOFF PASS` in `make
-signoff` and under the release bars. Both ended `make signoff` with the
-four-state step failed. Release 1.0 (run 010, commit 145037e) stays on
-record. The section on releases below gives the commands that rebuild each.
+**Status: release 1.2 is not signed off yet.** It is a new base from
+synthesis with interrupt cause 8, RXC_CLIP, in the RTL and the model's lane
+sums cleared by the core reset, so that the four-state check passes on the
+netlist. The RTL passes the bench (18 of 18 items), coverage (99.886% of
+lines, 99.890% of branches) and the mutant draws (28 of 30, 17 of 20), and
+the four-state check passes on its synthesized netlist and on the routed
+netlist of run 018 (1,140 checks, 0 unknown). Run 018, the first
+clean-clone `make signoff` at 2966e19, was stopped before sign-off on a
+slew miss of the clk_fh tree and a hold miss behind one clock leaf. The
+clock-tree script is changed for both, and every clock pin of the changed
+tree is within its limit at global route (runs/018_release_1_2.rst). Releases 1.1 (run 017, commit
+9760120) and 1.0.1 (run 014, commit fe8a43e) are signed off, each with
+`SIGNOFF PASS` in `make signoff` and under the release bars, though both
+ended `make signoff` with the four-state step failed. Release 1.0 (run
+010, commit 145037e) stays on record. The section on releases below gives
+the commands that rebuild each.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Run 017 is
-release 1.1, from a clean clone at 9760120 (the base built from synthesis
-there, then the ECO). Run 014 is release 1.0.1, built in a clean clone at
-commit fe8a43e (RTL of 8c0cc84); runs 016 and 017 rebuilt it with the same
-result. runs/README.rst lists every run.
+Each figure names the commit and the run that produced it. Run 018 is the
+first build of release 1.2, from a clean clone at 2966e19. It was stopped
+after detailed route, before the sign-off run, because the routed block
+broke the slew limit on the clk_fh tree (runs/018_release_1_2.rst), so its
+column holds the figures of the flow and of the project's own checks, and
+no sign-off figure. Run 017 is release 1.1, from a clean clone at 9760120
+(the base built from synthesis there, then the ECO). Run 014 is release
+1.0.1, built in a clean clone at commit fe8a43e (RTL of 8c0cc84). "Sign-off
+record" is the row of the level in runs/signoff.csv at 52923e8.
+runs/README.rst lists every run.
 
-| Target | Specification | Release 1.1, run 017 (9760120) | Release 1.0.1, run 014 (fe8a43e) |
-|---|---|---|---|
-| Clock, routed | no setup or hold violation, both modes, SS to FF | slack 42 of 42: setup +21.0 ps at SS, hold +12.5 ps at FF; new cells' paths at least +255.5 ps setup, +28.0 ps hold (`make eco-paths`) | setup +21.0 ps at SS; hold +14.3 ps at FF (run 016 the same) |
-| Signal slew | at most 320 ps | 13 of 13; 311.2 ps worst (run 016 failed at 8 pins before 8d07e3b) | 13 of 13 |
-| Testbench | every run passes, under 40 s | 18 of 18 items, with test=clip (7 parts) | 18 of 18 items |
-| Equivalence | final netlist against the synthesized netlist of its RTL | equiv 6 of 6 (16,781 registers); rtl 6 of 6 | equiv 6 of 6; rtl 6 of 6 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.886%, 99.89%; 28 of 30, 17 of 20 | 99.8%, 99.8%; 28 of 30, 17 of 20 |
-| Frozen base | ports, placement, pins, pin order, outline of release 1.0.1 | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; nets_rerouted 489, equal to the ECO's touched list | - |
-| ECO route | touched nets alone, 0 markers, well under an hour | 489 nets, 0 markers, 834 s, 18.4 GB at 6 threads (second round; the first left 1 marker) | - |
-| clk_core insertion delay, skew | at most 350 ps; 80 ps | 302.7 ps, skew 44.5 ps (check_routed) | 302.5 ps, skew 44.3 ps |
-| Skew schedule | offsets within 15 ps of plan | pass | 4 of 4 within 8.8 ps |
-| Crossings | every crossing listed | 13 of 13 items | pass |
-| Static IR drop | within 3% per rail | 2.84% VDD, 2.35% VSS | 2.84% VDD, 2.35% VSS |
-| LVS | layout matches netlist | 7 of 7 | pass |
-| Scan | chains of one clock differ by one flop at most | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 | pass |
-| Four-state check | no control output unknown after reset | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism, open) | fails on rxc_i, rxc_q (266 of 1,140; pessimism, open; run 017 the same) |
-| Hand-off views | read-back check passes | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
-| CI time | about 20 minutes | 17 min 54 s, 7 of 7 steps, fresh clone of 99ec3b6 with an empty HOME, alone (18 min 34 s for 9a0790f at nice 19 beside run 017) | 23 min 52 s alone (44dc3cf) |
+| Target | Specification | Release 1.2, run 018 (2966e19), not signed off | Release 1.1, run 017 (9760120) | Release 1.0.1, run 014 (fe8a43e) |
+|---|---|---|---|---|
+| Throughput | at least 265.6 MS/s (bench_msps) | 265.625 MS/s (bench, CI of 2966e19) | 265.625 MS/s (sign-off record) | 265.625 MS/s (sign-off record) |
+| Clock, routed | no setup or hold violation, both modes, SS to FF | not signed off. The flow's ECO check on the routed block: setup +9.1 ps at SS, hold -48.1 ps at FF on 5 scan inputs behind one slow clock leaf, met by 13 ECO buffers whose route was stopped | slack 42 of 42: setup +21.0 ps at SS, hold +12.5 ps at FF; new cells' paths at least +255.5 ps setup, +28.0 ps hold (`make eco-paths`) | setup +21.0 ps at SS; hold +14.3 ps at FF (run 016 the same) |
+| Signal slew | at most 320 ps | fails: 450 to 459 ps at the 19 loads of the clk_fh level-1 net (flow's ECO check); flow/cts_leaves.tcl changed for it | 13 of 13; 311.2 ps worst (run 016 failed at 8 pins before 8d07e3b) | 13 of 13 |
+| Testbench | every run passes, under 40 s | 18 of 18 items, with test=clip (8 parts from 81a5f99) | 18 of 18 items, with test=clip (7 parts) | 18 of 18 items |
+| Equivalence | final netlist against the synthesized netlist of its RTL | not run | equiv 6 of 6 (16,781 registers); rtl 6 of 6 | equiv 6 of 6; rtl 6 of 6 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.886%, 99.890%; 28 of 30, 17 of 20 (CI of 2966e19) | 99.886%, 99.89%; 28 of 30, 17 of 20 | 99.8%, 99.8%; 28 of 30, 17 of 20 |
+| Lane-sum clear, placed cost | none on the accumulator loop | model loop +262.5 ps against +263.5 ps without the clear (run 017's placement), slow corner with OCV and uncertainty (`make loop-slack`) | - | - |
+| clk_core insertion delay, skew | at most 350 ps; 80 ps | not measured (run stopped) | 302.7 ps, skew 44.5 ps (check_routed) | 302.5 ps, skew 44.3 ps |
+| Skew schedule | offsets within 15 ps of plan | not measured (run stopped) | pass | 4 of 4 within 8.8 ps |
+| Hold buffers, SLVT | under 8% of cell area; at most 35% | not measured (run stopped); 5,501 hold buffers at the tree (5,712 in run 014) | within both (check_routed passed) | within both (check_routed passed) |
+| Utilization | 52% at the start (outline goal) | 52.09% at floorplan, 57.03% at global route (flow metrics) | 52.10% at floorplan | 52.10% at floorplan |
+| Die area | 43,700 to 45,500 um2 | 44,592.2 um2 | 44,592.2 um2 | 44,592.2 um2 |
+| Cells | plan 50,000 placed instances | 131,536 at floorplan, 133,003 placed, 143,433 after global route (flow metrics) | 131,045 synthesized (sign-off record) | 131,364 synthesized (sign-off run of run 014) |
+| Power on the workload | reported | not measured (run stopped) | 104.143 mW | 104.1 mW |
+| Static IR drop | within 3% per rail | not measured (run stopped) | 2.84% VDD, 2.35% VSS | 2.84% VDD, 2.35% VSS |
+| Crossings, LVS | every crossing listed; layout matches netlist | not run | 13 of 13; 7 of 7 | pass; pass |
+| Scan | chains of one clock differ by one flop at most | not measured on the routed block | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 | pass |
+| Four-state check | no control output unknown after reset | passes on the synthesized netlist and on the routed netlist (6_1_fill.odb): 1,140 checks, 0 unknown | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism) | fails on rxc_i, rxc_q (266 of 1,140; pessimism; run 017 the same) |
+| Frozen base, ECO route | release 1.1 only | - | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; 489 nets routed, 0 markers, 834 s | - |
+| Hand-off views | read-back check passes | not built | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
+| CI time | about 20 minutes | 17 min 24 s, 6 of 6 steps, fresh clone of 2966e19 with an empty HOME, at nice 19 beside run 018 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone | 23 min 52 s alone (44dc3cf) |
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface (with the outcome of every pair of requests that
-  can meet, RXC_CLIP included), design review record with the review of the
-  RXC_CLIP change (CL-1 to CL-10), and test plan (doc/).
+  can meet, RXC_CLIP included), design review record with the reviews of
+  the RXC_CLIP change (CL-1 to CL-10) and of release 1.2 (RB-1 to RB-5),
+  and test plan (doc/).
 - Full-size RTL at MEM_DEPTH 4 with all seven macros, bit-exact against the
   Python models of the datapath and the RLS engine. RTL freeze was declared
-  at commit d74b23c. Two changes came after it: f3972e7 mends a restart
-  fault (runs/008_bench_restart.txt), and 8c0cc84 takes the always-zero
-  bits of the first-order term out of lane 0 of the model
-  (runs/013_rtl_points.txt; Design Review Record, PF-5). The RTL of
-  release 1.1 was rtl/ of 9760120 with its eco/rxc_clip.patch applied. That
-  change is now in rtl/ (release 1.2), together with the clear of the
-  model's lane sums at reset.
-- Self-checking testbench with coverage and mutants above their bars, for
-  both releases. The RXC_CLIP tests (test=clip, seven parts) were written
-  from the specification alone and fail on release 1.0's RTL.
+  at commit d74b23c. Changes after it: f3972e7 mends a restart fault
+  (runs/008_bench_restart.txt), 8c0cc84 takes the always-zero bits of the
+  first-order term out of lane 0 of the model (runs/013_rtl_points.txt;
+  Design Review Record, PF-5), and 2966e19 brings cause 8 (RXC_CLIP) into
+  rtl/ as release 1.1 signed it off and clears the model's lane sums at
+  reset (PF-6).
+- The lane sums to clear were found by the netlist probe of the four-state
+  check (`X_CHECK_PROBE=1`), and the check passes on release 1.2's
+  synthesized netlist and on its routed netlist of run 018, where release
+  1.1's synthesized netlist failed 386 of 1,140 (Verification Plan,
+  section 5). The clear costs nothing measurable on the model's loop at
+  placement (`make loop-slack`, run 018).
+- Self-checking testbench with coverage and mutants above their bars. The
+  RXC_CLIP tests (test=clip, eight parts) were written from the
+  specification alone and fail on release 1.0's RTL. The surviving mutant
+  of the extra draw is shown to reach the ports only with clk_core stopped
+  across a core reset, an outcome that the specification leaves free
+  (Verification Plan, section 3.1).
 - Constraints for `func` and `shift`, and the flow from RTL to GDS with the
   project's floorplan, macro, pin, power-grid, scan, clock-tree and routing
-  scripts.
-- The clk_core tree, setup and hold in both modes at every corner, hold
-  buffers, SLVT share and signal slew, on release 1.0.1 (runs 009, 010, 014).
-- Release 1.0.1 from one `make signoff` in a clean clone, with `SIGNOFF
-  PASS` in it and under the release bars (runs/RELEASE_1.0.1.rst), and its
-  hand-off views with their read-back check.
-- The ECO path as scripted stages (`make eco`): patch, synthesis of the
-  patched RTL, a generator that maps the netlist difference onto the
-  routed base by adding cells only and stops on what it cannot map, clock
-  leaves from the sibling bits, scan stitching one flop to a chain, repair
-  of the new nets, and a route of the touched nets alone that ends with 0
-  router markers (run 015). The cause of the router's 554 markers on the
-  unchanged block is found (runs/015_eco_rxc_clip.rst, section 3).
-- CI in about 20 minutes (the flow stops at global placement), with the
-  bench of release 1.1.
-- Release 1.1 from one `make signoff` in a clean clone (run 017), with
-  `SIGNOFF PASS txnc-rxc_clip` in it, `SIGNOFF PASS` under the release bars, and its hand-off views
-  with their read-back check (runs/RELEASE_1.1.rst). `make eco-paths` gives
-  the slack of the new cells' paths (mended in 9a0790f), and the apply
-  step's reader of routed patches is seen to refuse a spoiled DEF (`make
-  check-eco-patches`, e96ecb8).
+  scripts. Each stage is redone when the checksum of its inputs changes: a
+  fresh clone of 2966e19 given run 018's build lists no stage before the
+  final one (`make -n signoff`).
+- `make signoff` builds and signs off the base alone. Release 1.1's ECO
+  left it and CI with cause 8 in rtl/, and the ECO stages take ECO_NAME and
+  ECO_BASE with none configured.
+- Releases 1.0.1 (run 014) and 1.1 (run 017), each from one `make signoff`
+  in a clean clone, with `SIGNOFF PASS` in it and under the release bars,
+  and their hand-off views with their read-back checks
+  (runs/RELEASE_1.0.1.rst, runs/RELEASE_1.1.rst). The section on releases
+  gives the commands that rebuild each.
+- CI in about 20 minutes (the flow stops at global placement).
 
 Open (signoff/pending lists the sign-off items):
 
-- The four-state check on release 1.0.1's routed netlist fails (and on
-  release 1.1's; release 1.2 clears the model's lane sums for it), so `make signoff` ends with two project steps failed
-  (run 017): rxc_i and rxc_q are unknown in 266 of 1,140 checks (386 on
-  release 1.1). Bit 40 of the q sums of model lanes 1 and 2 stays
-  unknown in the Icarus gate simulation, because their synthesized
-  next-state gates do not mask the register's own unknown start value when
-  the sum reloads. Every control output is known, the RTL run passes, and
-  the rtl and equiv proofs and the gate-level bench from random starts
-  pass, so it is a pessimism of the four-state simulation. A clear of the
-  lane sums at reset is the likely remedy and needs a new netlist
-  (Verification Plan, section 5).
+- Release 1.2 is not built. Run 018, its first clean-clone build at
+  2966e19, was stopped in the flow's ECO after detailed route: the level-1
+  net of the clk_fh tree reached 459 ps of slew against 320, and one clock
+  leaf across a capture bank made 5 scan inputs miss hold by 48 ps at FF.
+  Both come from flow/cts_leaves.tcl, which now splits leaves at a macro
+  and splits the nets that feed the split leaves. At global route the
+  changed tree has every clock pin within its limit and hold met with 416
+  buffers (runs/018_release_1_2.rst). The next step is one clean-clone
+  `make signoff` with it, then the release bars and the hand-off views.
+- `make grt-slew` still finds one data pin over the limit on the trial
+  tree (389 ps into u_fh/stage_west[108], 814 ps of setup slack), left to
+  the routed ECO's flavor swaps.
+- The four-state check fails on the routed netlists of releases 1.0.1 and
+  1.1 (266 and 386 of 1,140 unknown, the pessimism of the lane sums); those
+  releases keep it as a known failed step.
 - The ECO's buffer repair for hold (flow/eco.tcl) still routes the whole
-  die; it was not needed in runs 014 to 017.
+  die. Run 018 needed it: 2,229 s for the first round, which stopped with
+  DRT-1231 on one net.
 - The size is 2.7 times the plan's 50,000 instances; the planned size was
   corrected with the function kept (run 001).
 - Synthesis merges the one-hot step registers of model lanes 0 and 1 into
   lane 2's (runs/013_rtl_points.txt).
-- One mutant of the new wiring survives an extra draw (Verification Plan,
-  section 3.1).
-- Each ECO route's first round leaves one marker at u_apb's new cells, and
-  the second round, with those cells moved, is clean (runs 015 to 017).
+- One mutant of an extra draw survives (u_core_events' track gate, named
+  u_clip_events.source_reset_apb by its net), with the reason above. Two
+  checks of the bench judge an outcome that the specification leaves free
+  (Verification Plan, section 3.1).
+- Release 1.1's ECO route left one marker at u_apb's new cells in each
+  first round (runs 015 to 017), which was not traced.
 
 ## Layout of the repository
 
@@ -163,6 +182,7 @@ on this machine (15 cores, 47 GB) in runs 014 and 016.
 | `make handoff-eco ECO_NAME=name THREADS=4` | the hand-off views of an ECO'd block into build/handoff_name, after its sign-off run | 15 min 36 s at 4 threads (release 1.1, run 017) |
 | `make handoff THREADS=4` | GDS, LEF, a Liberty model and its early view per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check and its spoiled inputs | 18 min 36 s at 4 threads beside the release run (run 014), after a sign-off run, whose parasitics it copies, and before the next, which empties them |
 | `make loop-slack` | placed setup slack at the slow corner of the lane-sum loops of the model and the filter, beside the worst clk_core path (scripts/loop_slack.tcl) | about 2 min |
+| `make grt-slew` | every pin over its slew limit at global route, clock nets included, at the slow corner with the global route's parasitics; fails if there is one (scripts/grt_slew.tcl) | about 2 min |
 | `make stages` | time, peak memory and database checksum of each flow stage (the flow's `elapsed` report) | seconds |
 | `X_CHECK_PROBE=1 bash scripts/x_check.sh netlist FILE` | the four-state check of a netlist, with the probe that names every register still unknown at the end of the run | about 1 min |
 
