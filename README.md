@@ -65,7 +65,7 @@ runs/README.rst lists every run.
 | Four-state check | no control output unknown after reset | passes on the synthesized netlist and on the routed netlist (6_1_fill.odb): 1,140 checks, 0 unknown | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism) | fails on rxc_i, rxc_q (266 of 1,140; pessimism; run 017 the same) |
 | Frozen base, ECO route | release 1.1 only | - | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; 489 nets routed, 0 markers, 834 s | - |
 | Hand-off views | read-back check passes | not built | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
-| CI time | about 20 minutes | 17 min 24 s, 6 of 6 steps, fresh clone of 2966e19 with an empty HOME, at nice 19 beside run 018 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone | 23 min 52 s alone (44dc3cf) |
+| CI time | about 20 minutes | 20 min 5 s, 6 of 6 steps, fresh clone of 0e7b136 with an empty HOME, at nice 19 beside the next build (17 min 24 s for 2966e19 beside run 018) | 17 min 54 s, 7 of 7 steps (99ec3b6), alone | 23 min 52 s alone (44dc3cf) |
 
 ## Closed and open
 
