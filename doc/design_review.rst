@@ -379,5 +379,7 @@ run, since its cell count and power move, and scripts/signoff.sh, which
 passes --record only for a level without rows, is changed for that. The
 release bars of releases 1.0.1 and 1.1 passed on later commits than those
 that built them (the testbench of commit bbd9360 for release 1.0.1, the
-record rows of commit 52923e8 for release 1.1), so the README names both
-commits for each release.
+record rows of commit 52923e8 for release 1.1), and those of release 1.2
+at commit 85c49c5 (the record rows of 1387b5e and the sign-off
+configuration's patience of 8), so the README names both commits for each
+release.

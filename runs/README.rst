@@ -117,7 +117,9 @@ REFIT_MODE 2 after a stream restart and of the filter block start, and the
 power grid for the block's 2% static drop per rail. One ``make signoff
 THREADS=10`` built it from synthesis and gave ``SIGNOFF PASS`` with all six
 project steps passed (019_release_1_2.rst, 019_signoff_summary.txt). Its
-release bars and hand-off views have not been run.
+release bars gave ``SIGNOFF PASS`` at 85c49c5, after a first run at 6e34cef
+failed the rtl check, and its hand-off views passed their read-back check
+(RELEASE_1.2.rst, RELEASE_1.2_signoff.txt).
 
 Run 017 is release 1.1 from a clean clone at 9760120, with the repair
 after the apply step's moves of 8d07e3b: one ``make signoff THREADS=10``

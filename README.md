@@ -20,8 +20,10 @@ It is a new base from synthesis with interrupt cause 8 (RXC_CLIP) in the
 RTL, the model's lane sums cleared by the core reset, REFIT_MODE 2 taking a
 model refit first after a stream restart, and filter blocks that start only
 on entries that met the model in use. Its power grid meets the block's
-share of 2% static drop per rail. The release bars (`--release`) and the
-hand-off views of release 1.2 have not been run yet. Releases 1.1 (run 017,
+share of 2% static drop per rail. Under the release bars (`--release`,
+at 85c49c5, after the sign-off configuration's patience was raised from 4
+to 8) it gave `SIGNOFF PASS txnc: 28 passed`, and its hand-off views passed
+their read-back check (runs/RELEASE_1.2.rst). Releases 1.1 (run 017,
 commit 9760120) and 1.0.1 (run 014, commit fe8a43e) are signed off, each
 with `SIGNOFF PASS` in `make signoff` and under the release bars, against
 the limits of their time (3% static drop). Release 1.0 (run 010, commit
@@ -43,7 +45,7 @@ runs/README.rst lists every run.
 | Throughput | at least 265.6 MS/s (bench_msps) | 265.625 MS/s (sign-off record) | 265.625 MS/s (sign-off record) | 265.625 MS/s (sign-off record) |
 | Clock, routed | no setup or hold violation, both modes, SS to FF | slack 42 of 42: setup +12.8 ps at SS (func), +417.1 ps (shift); hold +5.1 ps at FF in both modes (sign-off timing reports) | slack 42 of 42: setup +21.0 ps at SS, hold +12.5 ps at FF; new cells' paths at least +255.5 ps setup, +28.0 ps hold (`make eco-paths`) | setup +21.0 ps at SS; hold +14.3 ps at FF (run 016 the same) |
 | Signal slew | at most 320 ps | electrical 13 of 13; 314.7 ps worst at SS (u_rls/u_vectors/_30188_/A1); at global route 0 pins over (`make grt-slew`) | 13 of 13; 311.2 ps worst (run 016 failed at 8 pins before 8d07e3b) | 13 of 13 |
-| Testbench | every run passes, under 40 s | 18 of 18 items, with filter_mode and block_start in shared runs (7e043c8); all runs 31.6 s in CI, 44.2 s inside the sign-off run | 18 of 18 items, with test=clip (7 parts) | 18 of 18 items |
+| Testbench | every run passes, under 40 s | 18 of 18 items, with filter_mode and block_start in shared runs (7e043c8); all runs 31.6 s in CI, 44.2 s inside the sign-off run, 53.3 s and 35.5 s in the two release runs | 18 of 18 items, with test=clip (7 parts) | 18 of 18 items |
 | Equivalence | final netlist against the synthesized netlist of its RTL | equiv 6 of 6 (16,701 registers); rtl 6 of 6; gatesim 24 of 24 | equiv 6 of 6 (16,781 registers); rtl 6 of 6 | equiv 6 of 6; rtl 6 of 6 |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.888%, 99.891%; 28 of 30 (93.3%), 17 of 20 (85.0%) (sign-off run) | 99.886%, 99.89%; 28 of 30, 17 of 20 | 99.8%, 99.8%; 28 of 30, 17 of 20 |
 | clk_core insertion delay, skew | at most 350 ps; 80 ps | 321.2 ps (mean 259.8), skew 58.7 ps over 15,290 registers (check_routed) | 302.7 ps, skew 44.5 ps (check_routed) | 302.5 ps, skew 44.3 ps |
@@ -58,7 +60,8 @@ runs/README.rst lists every run.
 | Scan | chains of one clock differ by one flop at most | chains 0 to 2 and 4 to 6 1907, 3 and 7 1908, clk_fh 264, clk_smp 649, clk_apb 165; shift simulation passes on all 12 | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 | pass |
 | Four-state check | no control output unknown after reset | passes on the synthesized and the routed netlist: 1,140 checks, 0 unknown | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism) | fails on rxc_i, rxc_q (266 of 1,140; pessimism; run 017 the same) |
 | Frozen base, ECO route | release 1.1 only | - | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; 489 nets routed, 0 markers, 834 s | - |
-| Hand-off views | read-back check passes | not built yet | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
+| Release bars | `--release` gives SIGNOFF PASS | SIGNOFF PASS, 28 passed, record 16 of 16 (85c49c5; the first run at 6e34cef with patience 4 failed rtl) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed |
+| Hand-off views | read-back check passes | HANDOFF_CHECK PASS: 0 of 124 model figures outside 5.0 ps of flat timing (largest 0.01 ps), LEF and GDS pins equal; spoiled views fail (`make handoff`, 6e34cef) | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
 | CI time | about 20 minutes | 21 min 48 s, 6 of 6 steps, fresh clone of ad90c80 with an empty HOME, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone | 23 min 52 s alone (44dc3cf) |
 
 ## Closed and open
@@ -100,20 +103,24 @@ Closed:
   passes only on the line `SIGNOFF PASS` (a saved open log must fail, in
   make check). signoff/pending is empty.
 - Releases 1.2 (run 019), 1.1 (run 017) and 1.0.1 (run 014), each from one
-  `make signoff` in a clean clone with `SIGNOFF PASS`; releases 1.1 and
-  1.0.1 also under the release bars and with their hand-off views and
-  read-back checks (runs/RELEASE_1.0.1.rst, runs/RELEASE_1.1.rst).
+  `make signoff` in a clean clone with `SIGNOFF PASS`, under the release
+  bars, and with their hand-off views and read-back checks
+  (runs/RELEASE_1.2.rst, runs/RELEASE_1.1.rst, runs/RELEASE_1.0.1.rst).
 - CI in about 20 minutes (the flow stops at global placement).
 
 Open:
 
-- The release bars (`signoff run signoff/txnc.toml --release`) and the
-  hand-off views (`make handoff`) of release 1.2 have not been run, so
-  runs/RELEASE_1.2.rst does not exist yet and the timing views of the
-  Integration Notes still describe release 1.0.1.
-- The bench's twelve runs took 44.2 s together inside run 019's sign-off
-  run, beside the other checks, over the 40 s that the sign-off command asks
-  for (31.6 s in CI of ad90c80). The two new tests added about 9 s.
+- The bench's twelve runs take about 40 s together, over the 40 s that
+  the sign-off command asks for when the machine is loaded: 44.2 s inside
+  run 019's sign-off run and 53.3 s in the first release run beside the
+  hand-off sessions, 35.5 s in the second release run alone and 31.6 s in
+  CI of ad90c80. The two new tests of 7e043c8 added about 9 s.
+- The rtl check's proof of release 1.2 takes 2,236 to about 2,400 s. With
+  the sign-off configuration's patience at 4, the first release run turned
+  to the command's optimised reading of the RTL after about 2,400 s and
+  failed on its register names; patience 8 (85c49c5) gives it twice the
+  time. How the command chooses that reading was not read
+  (runs/RELEASE_1.2.rst, section 3).
 - The four-state check fails on the routed netlists of releases 1.0.1 and
   1.1 (266 and 386 of 1,140 unknown, the pessimism of the lane sums); those
   releases keep it as a known failed step.
@@ -163,7 +170,7 @@ make.
 ## Commands
 
 The commands are listed in the following table, with their time and memory
-on this machine (15 cores, 47 GB) in runs 014 and 016.
+on this machine (15 cores, 47 GB) in runs 014 to 019.
 
 | Command | What it does | Time, memory |
 |---|---|---|
@@ -171,13 +178,13 @@ on this machine (15 cores, 47 GB) in runs 014 and 016.
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check of the RTL beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail), the ECO patch reader check and `signoff run --early` on the legalized global placement | as above |
 | `make signoff THREADS=10` | release 1.2 from synthesis to GDS into build/flow (detailed route at most 6 threads), then `signoff run signoff/txnc.toml` beside the project's steps: routed checks (with the spoiled inputs), skew schedule, scan shift simulation, and the four-state check on the synthesized and the routed netlist. `--record` is passed only when runs/signoff.csv has no row of the level | base to GDS 3 h 32 min and 42.8 GB in detailed route, then the sign-off step in 52 min (run 019) |
 | `make place`, `make grt`, `make gds` | the flow up to placement, global route or GDS. Each stage is redone when the content of its inputs changes (checksums in build/flow/stamps), not their dates | as in the row above |
-| `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release` | the release bars on the built block | 32 min 18 s (run 014) |
+| `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release` | the release bars on the built block | 46 min 58 s alone, 13.3 GB (release 1.2, 85c49c5) |
 | `make eco ECO_NAME=name ECO_BASE=build/flow` | a functional ECO on a routed base: eco/name.patch applied to a copy of the sources, its synthesis, the generator (eco/name.json), apply, route rounds of the touched nets, splice, flavor-swap check and final report into build/eco/flow (`make eco-gds` adds the GDS). Release 1.2 needs no ECO, and every ECO target stops without ECO_NAME. eco/rxc_clip.patch and eco/rxc_clip.json, release 1.1's ECO, stay in the tree outside the build and CI; they run at commit 9760120 (`make eco ECO_NAME=rxc_clip` there) | release 1.1 (run 017): apply 8 to 9 min a round, each route round about 14 min at 6 threads with a peak of 18.4 GB, final report and GDS about 12 min |
 | `make eco-paths ECO_NAME=name` | slack of the paths into, from and through an ECO's new cells, per corner and mode, on its sign-off parasitics | 407 s at 4 threads on run 017's block |
 | `make check-feed-points` | the M9 feed points that scripts/feed_points.tcl finds on the built grid against those of signoff/txnc.toml, and a spoiled configuration that must fail (part of `make check`) | about 1 min |
 | `make check-eco-patches` | the ECO apply step's reader of routed patches on a written DEF and on a spoiled copy that it must refuse (tclsh, part of `make check`) | under 1 s |
 | `make handoff-eco ECO_NAME=name THREADS=4` | the hand-off views of an ECO'd block into build/handoff_name, after its sign-off run | 15 min 36 s at 4 threads (release 1.1, run 017) |
-| `make handoff THREADS=4` | GDS, LEF, a Liberty model and its early view per corner, netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check and its spoiled inputs | 18 min 36 s at 4 threads beside the release run (run 014), after a sign-off run, whose parasitics it copies, and before the next, which empties them |
+| `make handoff THREADS=4` | GDS, LEF, a Liberty model and its early view per corner (each in a session of its own), netlist, SPEF, standalone SDC per mode and corner and the skew schedule into build/handoff, then their read-back check and its spoiled inputs | 26 min 32 s at 4 threads beside a release run, 2.2 GB (release 1.2), after a sign-off run, whose parasitics it copies, and before the next, which empties them |
 | `make loop-slack` | placed setup slack at the slow corner of the lane-sum loops of the model and the filter, beside the worst clk_core path (scripts/loop_slack.tcl) | about 2 min |
 | `make grt-slew` | every pin over its slew limit at global route, clock nets included, at the slow corner with the global route's parasitics; fails if there is one (scripts/grt_slew.tcl) | about 2 min |
 | `make stages` | time, peak memory and database checksum of each flow stage (the flow's `elapsed` report) | seconds |
@@ -193,7 +200,7 @@ run in a clean clone with `build/` linked to an empty folder.
 |---|---|---|
 | 1.0.1 (run 014) | fe8a43e | `git checkout fe8a43e && make signoff THREADS=10`, then `git checkout bbd9360` (the testbench of the release bars) and `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release`, and `make handoff THREADS=4` |
 | 1.1 (run 017) | 9760120 | `git checkout 9760120 && make signoff THREADS=10` (the base, the ECO and both sign-offs), then `git checkout 52923e8` (the record rows of txnc-rxc_clip) and `signoff run signoff/txnc_rxc_clip.toml --release -j 10 --out build/signoff_release_rxc_clip`, and `make handoff-eco THREADS=4` |
-| 1.2 (run 019) | ad90c80 | `git checkout ad90c80 && make signoff THREADS=10`, which wrote the rows of `txnc` to runs/signoff.csv (committed at 1387b5e); then, not yet run, `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release` and `make handoff THREADS=4` |
+| 1.2 (run 019) | ad90c80 | `git checkout ad90c80 && make signoff THREADS=10`, which wrote the rows of `txnc` to runs/signoff.csv (committed at 1387b5e); then `git checkout 85c49c5` (the record rows and patience 8) and `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release`, and `make handoff THREADS=4` |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
 committed. Without it, `make` builds into a plain `build/` folder.
