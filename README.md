@@ -62,7 +62,7 @@ runs/README.rst lists every run.
 | Frozen base, ECO route | release 1.1 only | - | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; 489 nets routed, 0 markers, 834 s | - |
 | Release bars | `--release` gives SIGNOFF PASS | SIGNOFF PASS, 28 passed, record 16 of 16 (85c49c5; the first run at 6e34cef with patience 4 failed rtl) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed |
 | Hand-off views | read-back check passes | HANDOFF_CHECK PASS: 0 of 124 model figures outside 5.0 ps of flat timing (largest 0.01 ps), LEF and GDS pins equal; spoiled views fail (`make handoff`, 6e34cef) | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
-| CI time | about 20 minutes | 21 min 48 s, 6 of 6 steps, fresh clone of ad90c80 with an empty HOME, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone | 23 min 52 s alone (44dc3cf) |
+| CI time | about 20 minutes | 26 min 26 s, 6 of 6 steps, fresh clone of e018d6f with an empty HOME, alone (global placement 23 min 51 s of it); 21 min 48 s at ad90c80, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone | 23 min 52 s alone (44dc3cf) |
 
 ## Closed and open
 
@@ -106,15 +106,18 @@ Closed:
   `make signoff` in a clean clone with `SIGNOFF PASS`, under the release
   bars, and with their hand-off views and read-back checks
   (runs/RELEASE_1.2.rst, runs/RELEASE_1.1.rst, runs/RELEASE_1.0.1.rst).
-- CI in about 20 minutes (the flow stops at global placement).
 
 Open:
 
-- The bench's twelve runs take about 40 s together, over the 40 s that
-  the sign-off command asks for when the machine is loaded: 44.2 s inside
-  run 019's sign-off run and 53.3 s in the first release run beside the
-  hand-off sessions, 35.5 s in the second release run alone and 31.6 s in
-  CI of ad90c80. The two new tests of 7e043c8 added about 9 s.
+- The bench's twelve runs take 31.6 to 53.3 s together, depending on the
+  machine's load, against the 40 s that the sign-off command asks for. They
+  took 44.2 s inside run 019's sign-off run and 53.3 s in the first release
+  run beside the hand-off sessions, but 35.5 s in the second release run
+  alone and 31.6 s in CI of ad90c80. The two new tests of 7e043c8 added about 9 s.
+- CI takes 22 to 27 minutes against its aim of 20: 26 min 26 s alone at
+  e018d6f and 21 min 48 s at nice 19 at ad90c80. Synthesis, floorplan and
+  global placement of the full block take 20 to 24 minutes of it, beside
+  the bench, mutants and coverage.
 - The rtl check's proof of release 1.2 takes 2,236 to about 2,400 s. With
   the sign-off configuration's patience at 4, the first release run turned
   to the command's optimised reading of the RTL after about 2,400 s and
@@ -174,7 +177,7 @@ on this machine (15 cores, 47 GB) in runs 014 to 019.
 
 | Command | What it does | Time, memory |
 |---|---|---|
-| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 23 min 52 s alone (44dc3cf), 19 min 45 s at nice 19 beside run 014 (fe8a43e), 9 GB |
+| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 26 min 26 s alone (e018d6f), 21 min 48 s at nice 19 beside run 019 (ad90c80), 9 GB |
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check of the RTL beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail), the ECO patch reader check and `signoff run --early` on the legalized global placement | as above |
 | `make signoff THREADS=10` | release 1.2 from synthesis to GDS into build/flow (detailed route at most 6 threads), then `signoff run signoff/txnc.toml` beside the project's steps: routed checks (with the spoiled inputs), skew schedule, scan shift simulation, and the four-state check on the synthesized and the routed netlist. `--record` is passed only when runs/signoff.csv has no row of the level | base to GDS 3 h 32 min and 42.8 GB in detailed route, then the sign-off step in 52 min (run 019) |
 | `make place`, `make grt`, `make gds` | the flow up to placement, global route or GDS. Each stage is redone when the content of its inputs changes (checksums in build/flow/stamps), not their dates | as in the row above |
