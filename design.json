@@ -111,7 +111,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=irq",
-      "+test=silent,filter_mode",
+      "+test=silent,filter_mode,restart_trip",
       "+test=refit_exact,block_start +case=tests/cases/rls_refit_exact.hex +next_case=tests/cases/rls_refit_guard.hex",
       "+test=apb",
       "+test=clip"

@@ -74,9 +74,9 @@ module txnc_rls_refit (
   logic         reload_filter;
   logic         next_kind;
 
-  // Kind of the next refit. In mode 2 a stream restart asks for one model
-  // refit, since only a model swap ends the estimate hold while REFIT_EN is
-  // set.
+  // Kind of the next refit. In mode 2 a stream restart asks for model refits
+  // until one swaps, since only a model swap ends the estimate hold while
+  // REFIT_EN is set.
   always_comb begin
     case (cfg_refit_mode)
       2'd1: next_kind = 1'b0;
@@ -161,9 +161,6 @@ module txnc_rls_refit (
               kind    <= next_kind;
               cap_arm <= 1'b1;
               state   <= R_ARM;
-              if (!next_kind) begin
-                restart_model <= 1'b0;
-              end
             end
           end
 
@@ -233,6 +230,7 @@ module txnc_rls_refit (
                 sts_filter_refits <= sts_filter_refits + 16'd1;
               end else begin
                 sts_model_refits <= sts_model_refits + 16'd1;
+                restart_model    <= 1'b0;
               end
               state <= R_FINISH;
             end
