@@ -180,7 +180,7 @@ CANCEL_EN are subtracted is given in section 9.2.
 
 With CTRL.REFIT_EN set, the engine refits the model and the filter in turn,
 starting with the model. CTRL.REFIT_MODE can instead select model refits
-only, or filter refits with a model refit first after a stream restart.
+only, or filter, and model refits after a stream restart until one swaps.
 For each refit a block of 256 consecutive entries is captured into the free
 bank set: the basis terms b1, b3 and b5, the model output y and the receive
 sample d of each entry. Each block starts at an entry whose number n is a
@@ -352,8 +352,9 @@ Offset   Name          Domain  Access  Fields
 0x00C    RESET_STATE   apb     RO      [0] core in reset, [1] stream down
 0x040    CTRL          core    RW      [0] CANCEL_EN, [1] REFIT_EN,
                                        [3:2] REFIT_MODE (0 and 3 alternate,
-                                       1 model only, 2 filter, with a model
-                                       refit first after a stream restart)
+                                       1 model only, 2 filter, and model
+                                       refits after a stream restart until
+                                       one swaps)
 0x044    STATUS        core    RO      [0] refit busy, [1] refit kind
                                        (1 filter), [2] estimate held,
                                        [3] stream up
@@ -441,10 +442,11 @@ APB write to a coefficient otherwise            applied alone at the next slot
                                                 boundary of its kind, and the transfer
                                                 completes once it is applied. Every
                                                 entry taken at the input ports after
-                                                the completion uses the new word, and
-                                                every entry taken more than 24 entries
-                                                before the setup phase uses the old
-                                                one
+                                                the completion uses the new word.
+                                                While the stream runs with every clock
+                                                at its period, every entry taken more
+                                                than 24 entries before the setup phase
+                                                uses the old one
 Engine swap against an APB coefficient write    never met, because a write is refused
                                                 while a refit can run, and APB
                                                 transfers are serial

@@ -34,7 +34,7 @@ REFIT_MODE  Kind of the next refit
 0 or 3      the other kind than the last refit, and a model refit first after
             REFIT_EN is set, after a core reset and after a stream restart
 1           model
-2           filter, and a model refit first after a stream restart
+2           filter, and model refits after a stream restart until one swaps
 ==========  ==================================================================
 
 A refit passes through the following steps.
@@ -208,7 +208,9 @@ block where no later word updates. In both cases the refit keeps the
 coefficients in use (nothing is written to the shadow registers), marks the
 matrix of that kind for reload and raises MODEL_RELOAD or FILTER_RELOAD.
 UPDATE_COUNT is loaded with the number of words before the tripping word that
-made an update. The next refit is chosen as if the refit had ended normally.
+made an update. The next refit is chosen as if the refit had ended normally,
+except that in REFIT_MODE 2 the model refits that a stream restart asks for
+go on until one swaps.
 
 In exact arithmetic alpha is at least lambda, because P is positive definite.
 alpha below lambda shows that the matrix has lost that property through
