@@ -190,6 +190,20 @@ Run (plusargs)              Checks                                              
                             the swap, and the residual falls ten times below the receive
                             power. A filter refit follows with FILTER_SWAP and the model
                             kept, and the next refit is a filter refit again
++test=restart_trip          REFIT_MODE 2 from the same canceller and leak at LAMBDA_SHIFT  R2-1, Resets, RLS
+                            1, with ENERGY_MIN at full scale so that the filter refits     engine
+                            swap without updates. After the first FILTER_SWAP the
+                            reference is zero and ENERGY_MIN 0, and rst_smp_n for 120 ns
+                            2 us later gives STREAM_RESTART alone, the estimate held and
+                            a model refit busy. That refit winds up its reloaded matrix
+                            on the silent block and trips with MODEL_RELOAD after 18
+                            updates, the coefficients kept. The next refit must again be
+                            a model refit with the estimate held. With LAMBDA_SHIFT 8 and
+                            the leak back it swaps with 256 - (MEM_DEPTH + 6) updates,
+                            ends the hold and lowers the residual tenfold, with the first
+                            differing output at the swap as in filter_mode. A filter
+                            refit without updates follows with FILTER_SWAP, REFIT_COUNT
+                            and the model kept
 +test=refit_exact           two of the cases of tests/cases, each from its own power-on.   DR-3, DR-8, RLS
 +case=...refit_exact.hex    rls_refit_exact.hex: after each of four refits, the cause,     engine, Requests
 +next_case=...guard.hex     UPDATE_COUNT, REFIT_COUNT and every coefficient word equal     that meet
@@ -226,8 +240,11 @@ Run (plusargs)              Checks                                              
                             with 249 updates and keeps a model word written since the
                             last model swap. A stream restart in the middle of a filter
                             block abandons it without a swap. The model refit that the
-                            restart asks for and the filter refit after it both reload
-                            from a full-scale DELTA and trip at their first update word
+                            restart asks for reloads from a full-scale DELTA and trips
+                            at its first update word, and the refit after it is a model
+                            refit again. REFIT_MODE 0 is then written, and the filter
+                            refit that follows also reloads and trips at its first
+                            update word, with FILTER_RELOAD and UPDATE_COUNT 0
 +test=clip                  eight parts, each from its own power-on (+part=NAME runs       RXC_CLIP, CL-3 to
                             one): registers (bit 8 of IRQ_STATUS RW1C and of IRQ_ENABLE    CL-7, CL-9
                             RW, bits 31 to 9 zero, irq with bit 8), definition (I and Q
@@ -241,10 +258,11 @@ Run (plusargs)              Checks                                              
                             after rst_smp_n with REFIT_EN clear and set)
 ==========================  =============================================================  ====================
 
-The design check allows twelve runs, so filter_mode runs after silent in
-the run ``+test=silent,filter_mode``, and block_start after the two exact
-cases in the run ``+test=refit_exact,block_start``. ``+test`` takes a list of
-tests separated by commas. Each test of a list starts from its own power-on
+The design check allows twelve runs, so filter_mode and restart_trip run
+after silent in the run ``+test=silent,filter_mode,restart_trip``, and
+block_start after the two exact cases in the run
+``+test=refit_exact,block_start``. ``+test`` takes a list of tests separated
+by commas. Each test of a list starts from its own power-on
 and must make 100 checks of its own, and each can also be run alone by its
 name. The silent words at the end of the period of rls_block_start.hex give
 the same output on both models, so a swap that reaches one of them is known
@@ -615,8 +633,9 @@ The following are not checked by these runs:
 * the entry at which a write of DELAY, NCO_FREQ or CANCEL_EN takes effect
   while the stream runs, and the bound of 24 entries on it, because the
   bench makes these writes only while the reference is zero;
-* a write of LAMBDA_SHIFT, ENERGY_MIN or DELTA while a refit is busy, and a
-  write of OUT_LEVEL while the output runs;
+* a write of LAMBDA_SHIFT or ENERGY_MIN that meets the cycle in which a
+  block is full, a write of DELTA while a refit is busy, and a write of
+  OUT_LEVEL while the output runs;
 * RESET_STATE read on the clk_apb edges after the release of rst_core_n, and
   an APB access that the master holds through rst_apb_n, since the bench's
   master abandons an access at rst_apb_n;
@@ -638,3 +657,13 @@ first reference entry of the period is large with the seed of the case
 generator does not enforce this. After the restart, filter_mode judges
 cancellation by a tenfold drop of the residual, not output for output,
 because the NCO phase after a clk_smp reset cannot be seen at the ports.
+
+The restart_trip test has the following known weaknesses. It shows one
+tripped model refit followed by one that swaps, and not several trips in a
+row (the apb run shows only that a model refit starts again after a trip).
+Its filter refits run with ENERGY_MIN at full scale and make no update, to
+keep the run short, so the first filter refit of the case with updates at
+LAMBDA_SHIFT 1 is not made. The write of LAMBDA_SHIFT 8 after the trip is
+checked to land within 200 entries of the interrupt, but its effect is not
+read back. The test runs at MEM_DEPTH 4 only, because the bench's top
+passes no parameter to the design.

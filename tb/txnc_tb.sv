@@ -608,8 +608,11 @@ module txnc_tb;
     // A stream restart in the middle of a filter block abandons it and marks
     // the filter matrix for reload. DELTA at full scale then makes the next
     // filter refit trip at its first update word, which a matrix kept from
-    // the abandoned block would not. The restart asks for a model refit
-    // first, which trips in the same way on the model matrix that it marks.
+    // the abandoned block would not. In REFIT_MODE 2 the restart asks for
+    // model refits until one swaps, and each of them trips in the same way,
+    // since every trip marks the model matrix for reload again. REFIT_MODE 0
+    // is written after the first trip, so the refit after the one then busy
+    // is a filter refit.
     reg_write(ADDR_DELTA, 32'h7FFF_FFFF);
     clear_causes();
     reg_write(ADDR_CTRL, CTRL_REFIT_EN | CTRL_MODE_FILTER);
@@ -622,8 +625,13 @@ module txnc_tb;
     rst_smp_n = 1'b1;
     wait_stream_up();
     wait_field(ADDR_STATUS, 32'h3, 32'h1, 100, "model refit busy after the restart");
-    wait_field(ADDR_STATUS, 32'h3, 32'h3, 3000, "filter refit after the model refit");
-    reg_write(ADDR_CTRL, CTRL_MODE_FILTER);
+    wait_field(ADDR_IRQ_STATUS, 32'h1 << CAUSE_MODEL_RELOAD, 32'h1 << CAUSE_MODEL_RELOAD, 3000,
+               "model refit after the restart trips");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h3, "refit after a model guard trip in REFIT_MODE 2, expected a model refit busy");
+    reg_expect(ADDR_UPDATE_COUNT, 32'h0, 32'hFFFF, "UPDATE_COUNT of a model refit from full-scale DELTA");
+    reg_write(ADDR_CTRL, CTRL_REFIT_EN);
+    wait_field(ADDR_STATUS, 32'h3, 32'h3, 3000, "filter refit in REFIT_MODE 0 after the model refits");
+    reg_write(ADDR_CTRL, 32'h0);
     wait_field(ADDR_STATUS, 32'h1, 32'h0, 3000, "filter refit after the restart finishes");
     expect_causes((32'h1 << CAUSE_STREAM_RESTART) | (32'h1 << CAUSE_MODEL_RELOAD) | (32'h1 << CAUSE_FILTER_RELOAD),
                   "filter block cut by a stream restart, then reloads from full-scale DELTA");
@@ -1960,8 +1968,8 @@ module txnc_tb;
   // Run: filter_mode
   // ===========================================================================
   // REFIT_MODE 2 on a leak of the reference. Filter refits only, until a
-  // stream restart asks for one model refit. With REFIT_EN set, only that
-  // refit's swap ends the estimate hold.
+  // stream restart asks for model refits, which go on until one swaps. With
+  // REFIT_EN set, only a model swap ends the estimate hold.
 
   // First entry from cycle first to cycle last whose output differs from its
   // receive sample
@@ -1977,18 +1985,11 @@ module txnc_tb;
     return -1;
   endfunction
 
-  task automatic run_filter_mode();
-    logic [31:0] causes;
-    logic [31:0] status;
+  // Canceller on fixed words and a leak of the reference, with an odd NCO_FREQ
+  task automatic leak_setup(string what);
     logic [31:0] frequency;
-    longint      release_cycle;
-    longint      swap_cycle;
-    longint      cleaned;
-    real         residual;
-    real         receive;
     int          delay;
 
-    // Canceller on fixed words, with an odd NCO_FREQ
     power_on(1'b0);
     frequency = $urandom | 32'h1;
     delay     = int'($urandom_range(2, 40));
@@ -2010,8 +2011,34 @@ module txnc_tb;
     u_stream.noise_amplitude = 3;
     u_stream.align(u_stream.cycle, u_stream.SB_TRACK);
     rst_smp_n = 1'b1;
-    wait_aligned("filter_mode start");
+    wait_aligned(what);
     wait_smp(100);
+  endtask
+
+  // rst_smp_n for 120 ns with clk_smp running, then the scoreboard tracks
+  // the stream again from the release
+  task automatic cut_stream(output longint release_cycle, input string what);
+    @(negedge clk_smp);
+    rst_smp_n = 1'b0;
+    u_stream.stop();
+    wait_ns(120);
+    rst_smp_n     = 1'b1;
+    release_cycle = u_stream.cycle;
+    u_stream.align(release_cycle, u_stream.SB_TRACK);
+    wait_stream_up();
+    wait_aligned(what);
+  endtask
+
+  task automatic run_filter_mode();
+    logic [31:0] causes;
+    logic [31:0] status;
+    longint      release_cycle;
+    longint      swap_cycle;
+    longint      cleaned;
+    real         residual;
+    real         receive;
+
+    leak_setup("filter_mode start");
 
     // REFIT_MODE 2 from a running stream: filter refits only
     reg_write(ADDR_CTRL, CTRL_CANCEL_EN | CTRL_REFIT_EN | CTRL_MODE_FILTER);
@@ -2027,15 +2054,7 @@ module txnc_tb;
 
     // rst_smp_n for 120 ns while the second filter block is processed
     wait_ns(6000);
-    @(negedge clk_smp);
-    rst_smp_n = 1'b0;
-    u_stream.stop();
-    wait_ns(120);
-    rst_smp_n     = 1'b1;
-    release_cycle = u_stream.cycle;
-    u_stream.align(release_cycle, u_stream.SB_TRACK);
-    wait_stream_up();
-    wait_aligned("filter_mode after the stream restart");
+    cut_stream(release_cycle, "filter_mode after the stream restart");
     reg_read(ADDR_STATUS, status);
     check(status[STATUS_HELD], $sformatf("STATUS %h after a stream restart, expected the estimate held", status));
     check(status[STATUS_BUSY] && !status[STATUS_KIND],
@@ -2077,6 +2096,112 @@ module txnc_tb;
     wait_refit(causes, 100);
     check((causes & 32'h7F) == (32'h1 << CAUSE_FILTER_SWAP),
           $sformatf("refit after the model swap ended with causes %h, expected FILTER_SWAP", causes));
+    reg_expect(ADDR_REFIT_COUNT, 32'h0002_0001, '1, "REFIT_COUNT after the filter refit that follows");
+    reg_expect(ADDR_STATUS, 32'h3, 32'h7, "refit after that filter swap, expected a filter refit busy");
+    for (int j = 0; j < model_words; j++) begin
+      reg_expect(ADDR_MODEL_COEF + 12'(4 * j), model_coef[j], '1, "model word after the filter refit");
+    end
+    reg_write(ADDR_CTRL, CTRL_CANCEL_EN);
+  endtask
+
+  // ===========================================================================
+  // Run: restart_trip
+  // ===========================================================================
+  // REFIT_MODE 2 with a stream restart on a silent reference. The model
+  // refit that the restart asks for trips the guard, so the next refit must
+  // be a model refit again, and its swap ends the estimate hold.
+  task automatic run_restart_trip();
+    logic [31:0] causes;
+    longint      release_cycle;
+    longint      swap_cycle;
+    longint      cleaned;
+    longint      late_ps;
+    longint      elapsed_ps;
+    real         residual;
+    real         receive;
+
+    // ENERGY_MIN at full scale keeps the filter refits of this run short.
+    // They swap without updates.
+    leak_setup("restart_trip start");
+    reg_write(ADDR_LAMBDA_SHIFT, 32'h1);
+    reg_write(ADDR_ENERGY_MIN, '1);
+
+    // First filter refit in REFIT_MODE 2
+    reg_write(ADDR_CTRL, CTRL_CANCEL_EN | CTRL_REFIT_EN | CTRL_MODE_FILTER);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h3, "first refit in REFIT_MODE 2, expected a filter refit busy");
+    wait_refit(causes, 30);
+    check((causes & 32'h7F) == (32'h1 << CAUSE_FILTER_SWAP),
+          $sformatf("first refit in REFIT_MODE 2 ended with causes %h, expected FILTER_SWAP", causes));
+    reg_expect(ADDR_REFIT_COUNT, 32'h0001_0000, '1, "REFIT_COUNT after the first filter refit");
+
+    // Silent reference, and every word of the next blocks updates
+    u_stream.ref_kind = u_stream.REF_ZERO;
+    reg_write(ADDR_ENERGY_MIN, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h7, "second refit in REFIT_MODE 2, expected a filter refit busy");
+
+    // Stream restart 2 us into the silence, while the second filter block is
+    // captured or processed
+    wait_ns(2000);
+    cut_stream(release_cycle, "restart_trip after the stream restart");
+    reg_expect(ADDR_STATUS, 32'hD, 32'hF, "STATUS after a stream restart, expected held with a model refit busy");
+    read_causes(causes);
+    check((causes & OTHER_CAUSES) == (32'h1 << CAUSE_STREAM_RESTART),
+          $sformatf("causes %h after a stream restart, expected STREAM_RESTART alone", causes));
+    clear_causes();
+
+    // The model refit on the silent block winds up its reloaded matrix at
+    // LAMBDA_SHIFT 1 and trips. The writes that follow each trip or swap
+    // must reach the core within 200 entries, before the next block is full.
+    late_ps  = 200 * smp_period_fs / 1000;
+    irq_seen = 1'b0;
+    wait_refit(causes, 40);
+    u_stream.ref_kind = u_stream.REF_RANDOM;
+    reg_write(ADDR_LAMBDA_SHIFT, 32'h8);
+    elapsed_ps = longint'($realtime / 1ps) - irq_rise_ps;
+    check(elapsed_ps < late_ps,
+          $sformatf("LAMBDA_SHIFT written %0d ps after MODEL_RELOAD, later than the next block can fill", elapsed_ps));
+    check((causes & 32'h7F) == (32'h1 << CAUSE_MODEL_RELOAD),
+          $sformatf("model refit on a silent block after the restart ended with causes %h, expected MODEL_RELOAD",
+                    causes));
+    reg_expect(ADDR_STATUS, 32'hD, 32'hF,
+               "refit after the tripped model refit, expected held with a model refit busy");
+    reg_expect(ADDR_UPDATE_COUNT, 32'(wind_up_updates(32'h0010_0000, 1)), 32'hFFFF,
+               "UPDATE_COUNT of a model refit wound up at LAMBDA_SHIFT 1");
+    reg_expect(ADDR_REFIT_COUNT, 32'h0001_0000, '1, "REFIT_COUNT after a model guard trip");
+    expect_coefficients("coefficients kept by a model guard trip");
+
+    // The model swap ends the hold, and filter refits follow
+    irq_seen = 1'b0;
+    wait_refit(causes, 100);
+    swap_cycle = u_stream.cycle - (longint'($realtime / 1ps) - irq_rise_ps) * 1000 / smp_period_fs;
+    reg_write(ADDR_ENERGY_MIN, '1);
+    elapsed_ps = longint'($realtime / 1ps) - irq_rise_ps;
+    check(elapsed_ps < late_ps,
+          $sformatf("ENERGY_MIN written %0d ps after MODEL_SWAP, later than the next block can fill", elapsed_ps));
+    check((causes & 32'h7F) == (32'h1 << CAUSE_MODEL_SWAP),
+          $sformatf("refit after the tripped model refit ended with causes %h, expected MODEL_SWAP", causes));
+    reg_expect(ADDR_STATUS, 32'hB, 32'hF, "STATUS after the model swap, expected no hold and a filter refit busy");
+    reg_expect(ADDR_UPDATE_COUNT, 32'(256 - (depth + 6)), 32'hFFFF, "UPDATE_COUNT of the model refit that swaps");
+    reg_expect(ADDR_REFIT_COUNT, 32'h0001_0001, '1, "REFIT_COUNT after the model swap");
+    for (int j = 0; j < model_words; j++) reg_read(ADDR_MODEL_COEF + 12'(4 * j), model_coef[j]);
+
+    // Outputs equal their receive samples up to an entry near the swap, and
+    // the leak is cancelled after it
+    wait_smp(100);
+    cleaned = first_cleaned(u_stream.entry_zero, u_stream.cycle - u_stream.latency - 1);
+    $display("note: MODEL_SWAP seen at input cycle %0d, first cleaned entry at cycle %0d, restart at cycle %0d",
+             swap_cycle, cleaned, release_cycle);
+    check(cleaned >= 0, "no output differs from its receive sample after the model swap");
+    check(cleaned > swap_cycle - 40 && cleaned <= swap_cycle,
+          $sformatf("first cleaned entry at input cycle %0d, MODEL_SWAP seen at cycle %0d", cleaned, swap_cycle));
+    measure_residual(residual, receive);
+    $display("note: after the model swap: residual %.1f, receive %.1f (mean square, LSB)", residual, receive);
+    check(residual < receive / 10.0, "the model refit after the guard trip did not lower the residual tenfold");
+
+    wait_refit(causes, 30);
+    check((causes & 32'h7F) == (32'h1 << CAUSE_FILTER_SWAP),
+          $sformatf("refit after the model swap ended with causes %h, expected FILTER_SWAP", causes));
+    reg_expect(ADDR_UPDATE_COUNT, 32'h0, 32'hFFFF, "UPDATE_COUNT of a filter refit with ENERGY_MIN at full scale");
     reg_expect(ADDR_REFIT_COUNT, 32'h0002_0001, '1, "REFIT_COUNT after the filter refit that follows");
     reg_expect(ADDR_STATUS, 32'h3, 32'h7, "refit after that filter swap, expected a filter refit busy");
     for (int j = 0; j < model_words; j++) begin
@@ -3131,20 +3256,21 @@ module txnc_tb;
 
   task automatic run_test(string name);
     case (name)
-      "apb":         run_apb();
-      "datapath":    run_datapath();
-      "streams":     run_streams();
-      "capacity":    run_capacity();
-      "resets":      run_resets();
-      "reset_sweep": run_reset_sweep();
-      "irq":         run_irq();
-      "workload":    run_workload();
-      "silent":      run_silent();
-      "refit_exact": run_refit_exact();
-      "clip":        run_clip();
-      "filter_mode": run_filter_mode();
-      "block_start": run_block_start();
-      default:       fail($sformatf("unknown test %s", name));
+      "apb":          run_apb();
+      "datapath":     run_datapath();
+      "streams":      run_streams();
+      "capacity":     run_capacity();
+      "resets":       run_resets();
+      "reset_sweep":  run_reset_sweep();
+      "irq":          run_irq();
+      "workload":     run_workload();
+      "silent":       run_silent();
+      "refit_exact":  run_refit_exact();
+      "clip":         run_clip();
+      "filter_mode":  run_filter_mode();
+      "block_start":  run_block_start();
+      "restart_trip": run_restart_trip();
+      default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
