@@ -54,6 +54,11 @@ Run    Commit    Stage reached         WNS (ps)  TNS (ns)     Hold (ps)  Overflo
 019    ad90c80   clean clone to GDS,   +12.8     0            +5.1       0         0, 0     141,581     18,794
        (RTL,     one make signoff,     (extr.)   (extr.)      (FF)                          (GRT)       cells
        grid)     SIGNOFF PASS
+020    ebc2c0c   clean clone to GDS,   +10.5     0            +5.6       0         0, 0     141,644     18,803
+       (RTL)     make signoff: rtl     (extr.)   (extr.)      (FF)                          (GRT)       cells
+                 and check_routed
+                 FAIL (clk_core skew
+                 96.4 ps)
 =====  ========  ====================  ========  ===========  =========  ========  =======  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -120,6 +125,14 @@ project steps passed (019_release_1_2.rst, 019_signoff_summary.txt). Its
 release bars gave ``SIGNOFF PASS`` at 85c49c5, after a first run at 6e34cef
 failed the rtl check, and its hand-off views passed their read-back check
 (RELEASE_1.2.rst, RELEASE_1.2_signoff.txt).
+
+Run 020 is release 1.2.1 from a clean clone at ebc2c0c, whose one RTL
+change makes REFIT_MODE 2 take model refits after a stream restart until
+one swaps. It was built to GDS there, and ``make signoff THREADS=10`` ran
+after a pull to c07bdeb, which changed no input of the flow. The sign-off
+command failed only its rtl check, on the optimised reading of the RTL, and
+check_routed failed on clk_core skew and insertion delay behind one level-5
+clock net (020_release_1_2_1.rst, 020_signoff_summary.txt).
 
 Run 017 is release 1.1 from a clean clone at 9760120, with the repair
 after the apply step's moves of 8d07e3b: one ``make signoff THREADS=10``

@@ -5,11 +5,8 @@
 include = "signoff/txnc.limits.toml"
 design  = "design.json"
 # Every time-out of the sign-off command is multiplied by patience. The rtl
-# check's proof on the written reading of release 1.2's RTL took 2,341 s in
-# run 019's sign-off run. Under the release bars, with the hand-off views
-# built beside them, the check turned after about 2,400 s of that proof to
-# the optimised reading and failed on its register names. 8 gives the proof
-# twice the time.
+# check's proof on the written readings of the RTL takes 2,200 to 2,400 s
+# on this block.
 patience = 8
 
 # ------------------------------------------------------------------------------

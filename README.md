@@ -11,9 +11,20 @@ use 32-bit APB, and a 264-bit fronthaul bus passes through from west to east.
 The block is implemented flat in ASAP7 at 1.0625 GHz with seven kit SRAM
 macros.
 
-![Routed block of release 1.2 (run 019): standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py; the picture equals those of runs 009 and 014)](runs/routed.png)
+![Routed block of release 1.2 (run 019): standard-cell area, the seven macros by role and the fronthaul pin bands (scripts/layout_picture.py; the picture equals those of runs 009, 014 and 020)](runs/routed.png)
 
-**Status: release 1.2 is signed off** (run 019, commit ad90c80): `SIGNOFF
+**Status: the RTL at the head (release 1.2.1) is built but not signed
+off.** Its one change from release 1.2 (ebc2c0c) makes REFIT_MODE 2 take
+model refits after a stream restart until one swaps. Run 020 built it from
+synthesis to GDS with every setup, hold, slew, drop, DRC and LVS check of
+the sign-off command passed, but `make signoff` failed in two steps. The
+command's rtl check turned to its optimised reading of the RTL after 2,170 s
+and failed on unpaired register names, as in the first release run of
+release 1.2 (run alone, the same check passed in 185 s), and check_routed measured 96.4 ps of clk_core skew and 359.8 ps
+of insertion delay, both from one level-5 clock net
+(clknet_5_14_0_clk_core_regs). Both stand in signoff/pending.
+
+**Release 1.2 is signed off** (run 019, commit ad90c80): `SIGNOFF
 PASS` in one clean-clone `make signoff THREADS=10`, with all six steps of
 scripts/signoff.sh passed, the four-state check on both netlists included.
 It is a new base from synthesis with interrupt cause 8 (RXC_CLIP) in the
@@ -32,37 +43,42 @@ that rebuild each.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Run 019 is
-release 1.2, one `make signoff THREADS=10` in a clean clone at ad90c80
-(runs/019_release_1_2.rst). Run 017 is release 1.1, from a clean clone at
-9760120 (the base built from synthesis there, then the ECO). Run 014 is
-release 1.0.1, built in a clean clone at commit fe8a43e (RTL of 8c0cc84).
-"Sign-off record" is the row of the level in runs/signoff.csv.
+Each figure names the commit and the run that produced it. Run 020 is
+release 1.2.1, built to GDS in a clean clone at ebc2c0c and checked by
+`make signoff THREADS=10` after a pull to c07bdeb, which changed no input
+of the flow (runs/020_release_1_2_1.rst). Bold figures miss their target.
+Run 019 is release 1.2, one `make signoff THREADS=10` in a clean clone at
+ad90c80 (runs/019_release_1_2.rst). Run 017 is release 1.1, from a clean
+clone at 9760120 (the base built from synthesis there, then the ECO).
+Release 1.0.1 (run 014, fe8a43e) is given in runs/RELEASE_1.0.1.rst.
+"Sign-off record" is the level's row in runs/signoff.csv at the commit that
+wrote it (1387b5e for release 1.2, 52923e8 for release 1.1). The rows of
+txnc are out of the file until the rebuilt block is signed off.
 runs/README.rst lists every run.
 
-| Target | Specification | Release 1.2, run 019 (ad90c80) | Release 1.1, run 017 (9760120) | Release 1.0.1, run 014 (fe8a43e) |
+| Target | Specification | Run 020, release 1.2.1 (c07bdeb), not signed off | Release 1.2, run 019 (ad90c80) | Release 1.1, run 017 (9760120) |
 |---|---|---|---|---|
-| Throughput | at least 265.6 MS/s (bench_msps) | 265.625 MS/s (sign-off record) | 265.625 MS/s (sign-off record) | 265.625 MS/s (sign-off record) |
-| Clock, routed | no setup or hold violation, both modes, SS to FF | slack 42 of 42: setup +12.8 ps at SS (func), +417.1 ps (shift); hold +5.1 ps at FF in both modes (sign-off timing reports) | slack 42 of 42: setup +21.0 ps at SS, hold +12.5 ps at FF; new cells' paths at least +255.5 ps setup, +28.0 ps hold (`make eco-paths`) | setup +21.0 ps at SS; hold +14.3 ps at FF (run 016 the same) |
-| Signal slew | at most 320 ps | electrical 13 of 13; 314.7 ps worst at SS (u_rls/u_vectors/_30188_/A1); at global route 0 pins over (`make grt-slew`) | 13 of 13; 311.2 ps worst (run 016 failed at 8 pins before 8d07e3b) | 13 of 13 |
-| Testbench | every run passes, under 40 s | 18 of 18 items, with filter_mode and block_start in shared runs (7e043c8); all runs 31.6 s in CI, 44.2 s inside the sign-off run, 53.3 s and 35.5 s in the two release runs | 18 of 18 items, with test=clip (7 parts) | 18 of 18 items |
-| Equivalence | final netlist against the synthesized netlist of its RTL | equiv 6 of 6 (16,701 registers); rtl 6 of 6; gatesim 24 of 24 | equiv 6 of 6 (16,781 registers); rtl 6 of 6 | equiv 6 of 6; rtl 6 of 6 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.888%, 99.891%; 28 of 30 (93.3%), 17 of 20 (85.0%) (sign-off run) | 99.886%, 99.89%; 28 of 30, 17 of 20 | 99.8%, 99.8%; 28 of 30, 17 of 20 |
-| clk_core insertion delay, skew | at most 350 ps; 80 ps | 321.2 ps (mean 259.8), skew 58.7 ps over 15,290 registers (check_routed) | 302.7 ps, skew 44.5 ps (check_routed) | 302.5 ps, skew 44.3 ps |
-| Skew schedule | offsets within 15 ps of plan | 4 of 4 within 4.0 ps of plan (runs/skew_schedule.csv) | pass | 4 of 4 within 8.8 ps |
-| Hold buffers, SLVT | under 8% of cell area; at most 35% | 2.36% (6,146 buffers, 448.0 of 18,964.9 um2); 24.60% of instances (check_routed) | within both (check_routed passed) | within both (check_routed passed) |
-| Utilization | 52% at the start (outline goal) | 52.17% at floorplan, 56.7% routed (check_routed) | 52.10% at floorplan | 52.10% at floorplan |
+| Throughput | at least 265.6 MS/s (bench_msps) | 265.625 MS/s (sign-off run) | 265.625 MS/s (sign-off record) | 265.625 MS/s (sign-off record) |
+| Clock, routed | no setup or hold violation, both modes, SS to FF | slack 42 of 42: setup +10.5 ps at SS (func), +461.0 ps (shift); hold +5.6 ps at FF in both modes | slack 42 of 42: setup +12.8 ps at SS (func), +417.1 ps (shift); hold +5.1 ps at FF in both modes (sign-off timing reports) | slack 42 of 42: setup +21.0 ps at SS, hold +12.5 ps at FF; new cells' paths at least +255.5 ps setup, +28.0 ps hold (`make eco-paths`) |
+| Signal slew | at most 320 ps | electrical 13 of 13; 317.1 ps worst at SS (u_core_regs/_2195_/A1); at global route 0 pins over (`make grt-slew`) | electrical 13 of 13; 314.7 ps worst at SS (u_rls/u_vectors/_30188_/A1); at global route 0 pins over (`make grt-slew`) | 13 of 13; 311.2 ps worst (run 016 failed at 8 pins before 8d07e3b) |
+| Testbench | every run passes, under 40 s | 18 of 18 items with restart_trip (ebc2c0c); all runs 33.1 s inside the sign-off run, 42.7 to 51.0 s in two bench runs beside other work | 18 of 18 items, with filter_mode and block_start in shared runs (7e043c8); all runs 31.6 s in CI, 44.2 s inside the sign-off run, 53.3 s and 35.5 s in the two release runs | 18 of 18 items, with test=clip (7 parts) |
+| Equivalence | final netlist against the synthesized netlist of its RTL | equiv 6 of 6 (16,787 registers); **rtl FAIL**, 4 of 6 items in the full run (the check turned to its optimised reading after 2,170 s), 6 of 6 alone in 185 s (runs/020_release_1_2_1.rst, section 3.1); gatesim 24 of 24 | equiv 6 of 6 (16,701 registers); rtl 6 of 6; gatesim 24 of 24 | equiv 6 of 6 (16,781 registers); rtl 6 of 6 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.888%, 99.891%; 28 of 30, 17 of 20 (the same survivors) | 99.888%, 99.891%; 28 of 30 (93.3%), 17 of 20 (85.0%) (sign-off run) | 99.886%, 99.89%; 28 of 30, 17 of 20 |
+| clk_core insertion delay, skew | at most 350 ps; 80 ps | **359.8 ps** (mean 259.8), **skew 96.4 ps** over 15,290 registers (check_routed FAIL: one level-5 net, clknet_5_14_0_clk_core_regs) | 321.2 ps (mean 259.8), skew 58.7 ps over 15,290 registers (check_routed) | 302.7 ps, skew 44.5 ps (check_routed) |
+| Skew schedule | offsets within 15 ps of plan | 4 of 4 within 5.4 ps of plan | 4 of 4 within 4.0 ps of plan (runs/skew_schedule.csv) | pass |
+| Hold buffers, SLVT | under 8% of cell area; at most 35% | 2.37% (6,165 buffers); 24.55% of instances | 2.36% (6,146 buffers, 448.0 of 18,964.9 um2); 24.60% of instances (check_routed) | within both (check_routed passed) |
+| Utilization | 52% at the start (outline goal) | 52.17% at floorplan, 56.7% routed | 52.17% at floorplan, 56.7% routed (check_routed) | 52.10% at floorplan |
 | Die area | 43,700 to 45,500 um2 | 44,592.2 um2 | 44,592.2 um2 | 44,592.2 um2 |
-| Cells | plan 50,000 placed instances | 131,931 at floorplan, 133,364 placed, 141,581 after global route (flow metrics); 131,743 synthesized, cell area 18,794 um2 (sign-off record) | 131,045 synthesized (sign-off record) | 131,364 synthesized (sign-off run of run 014) |
-| Power on the workload | reported | 102.58 mW (macros 35.0, clock 16.1) | 104.143 mW | 104.1 mW |
-| Static IR drop | within 2% per rail for the block (3% for the hierarchy) | 1.66% VDD (at the filter matrix), 1.62% VSS; 1.34% and 1.38% left to the top | 2.84% VDD, 2.35% VSS (limit then 3%) | 2.84% VDD, 2.35% VSS (limit then 3%) |
-| Crossings, LVS | every crossing listed; layout matches netlist | 13 of 13; 7 of 7 | 13 of 13; 7 of 7 | pass; pass |
-| Scan | chains of one clock differ by one flop at most | chains 0 to 2 and 4 to 6 1907, 3 and 7 1908, clk_fh 264, clk_smp 649, clk_apb 165; shift simulation passes on all 12 | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 | pass |
-| Four-state check | no control output unknown after reset | passes on the synthesized and the routed netlist: 1,140 checks, 0 unknown | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism) | fails on rxc_i, rxc_q (266 of 1,140; pessimism; run 017 the same) |
-| Frozen base, ECO route | release 1.1 only | - | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; 489 nets routed, 0 markers, 834 s | - |
-| Release bars | `--release` gives SIGNOFF PASS | SIGNOFF PASS, 28 passed, record 16 of 16 (85c49c5; the first run at 6e34cef with patience 4 failed rtl) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed |
-| Hand-off views | read-back check passes | HANDOFF_CHECK PASS: 0 of 124 model figures outside 5.0 ps of flat timing (largest 0.01 ps), LEF and GDS pins equal; spoiled views fail (`make handoff`, 6e34cef) | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) | 124 of 124 within 0.01 ps |
-| CI time | about 20 minutes | 26 min 26 s, 6 of 6 steps, fresh clone of e018d6f with an empty HOME, alone (global placement 23 min 51 s of it); 21 min 48 s at ad90c80, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone | 23 min 52 s alone (44dc3cf) |
+| Cells | plan 50,000 placed instances | 131,912 at floorplan, 133,386 placed, 141,644 after global route (flow metrics); 131,724 synthesized, cell area 18,803 um2 (sign-off run) | 131,931 at floorplan, 133,364 placed, 141,581 after global route (flow metrics); 131,743 synthesized, cell area 18,794 um2 (sign-off record) | 131,045 synthesized (sign-off record) |
+| Power on the workload | reported | 102.95 mW (macros 35.0, clock 16.3) | 102.58 mW (macros 35.0, clock 16.1) | 104.143 mW |
+| Static IR drop | within 2% per rail for the block (3% for the hierarchy) | 1.66% VDD, 1.53% VSS | 1.66% VDD (at the filter matrix), 1.62% VSS; 1.34% and 1.38% left to the top | 2.84% VDD, 2.35% VSS (limit then 3%) |
+| Crossings, LVS | every crossing listed; layout matches netlist | 13 of 13; 7 of 7 | 13 of 13; 7 of 7 | 13 of 13; 7 of 7 |
+| Scan | chains of one clock differ by one flop at most | chains 0 to 2 and 4 to 6 1907, 3 and 7 1908, clk_fh 264, clk_smp 649, clk_apb 165; shift simulation passes on all 12 | chains 0 to 2 and 4 to 6 1907, 3 and 7 1908, clk_fh 264, clk_smp 649, clk_apb 165; shift simulation passes on all 12 | chains 0 to 3 1907, 4 to 7 1906, clk_apb 165; shift simulation passes on all 12 |
+| Four-state check | no control output unknown after reset | passes on the synthesized and the routed netlist: 1,140 checks, 0 unknown | passes on the synthesized and the routed netlist: 1,140 checks, 0 unknown | fails on rxc_i, rxc_q (386 of 1,140 unknown; pessimism) |
+| Frozen base, ECO route | release 1.1 only | - | - | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; 489 nets routed, 0 markers, 834 s |
+| Release bars | `--release` gives SIGNOFF PASS | not run | SIGNOFF PASS, 28 passed, record 16 of 16 (85c49c5; the first run at 6e34cef with patience 4 failed rtl) | SIGNOFF PASS, 29 passed |
+| Hand-off views | read-back check passes | not run | HANDOFF_CHECK PASS: 0 of 124 model figures outside 5.0 ps of flat timing (largest 0.01 ps), LEF and GDS pins equal; spoiled views fail (`make handoff`, 6e34cef) | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) |
+| CI time | about 20 minutes | not run before landing | 26 min 26 s, 6 of 6 steps, fresh clone of e018d6f with an empty HOME, alone (global placement 23 min 51 s of it); 21 min 48 s at ad90c80, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone |
 
 ## Closed and open
 
@@ -80,9 +96,11 @@ Closed:
   Design Review Record, PF-5), 2966e19 brings cause 8 (RXC_CLIP) into rtl/
   and clears the model's lane sums at reset (PF-6), and 7e043c8 makes
   REFIT_MODE 2 take a model refit first after a stream restart and starts a
-  filter block only on entries that met the model in use. Both mends of
-  7e043c8 have a bench test (filter_mode, block_start) that fails on the
-  RTL before them.
+  filter block only on entries that met the model in use. ebc2c0c makes
+  REFIT_MODE 2 take model refits after a stream restart until one swaps,
+  so that a tripped model refit no longer leaves the estimate held while
+  REFIT_EN is set. Each of these mends has a bench test (filter_mode,
+  block_start, restart_trip) that fails on the RTL before it.
 - The lane sums to clear were found by the netlist probe of the four-state
   check (`X_CHECK_PROBE=1`), and the check passes on release 1.2's
   synthesized and routed netlists (run 019).
@@ -101,7 +119,7 @@ Closed:
   make check compares the sign-off feed points with the built grid.
 - `make signoff` builds and signs off the base alone, and its sign-off step
   passes only on the line `SIGNOFF PASS` (a saved open log must fail, in
-  make check). signoff/pending is empty.
+  make check).
 - Releases 1.2 (run 019), 1.1 (run 017) and 1.0.1 (run 014), each from one
   `make signoff` in a clean clone with `SIGNOFF PASS`, under the release
   bars, and with their hand-off views and read-back checks
@@ -109,21 +127,39 @@ Closed:
 
 Open:
 
+- Release 1.2.1 (run 020) is not signed off. check_routed fails on
+  clk_core skew (96.4 ps against 80) and insertion delay (359.8 ps against
+  350) at the registers of leaves 75, 76, 80 and 81 of clk_core_regs. Their
+  level-5 net, clknet_5_14_0_clk_core_regs, carries 191 um of routed wire to
+  nine loads, and its leaf inputs see 164 to 198 ps of slew once extracted,
+  against 58 to 68 ps in the placement estimate. The net is to be split by a
+  scripted ECO on the routed database, and the block signed off again.
+- In the same run the sign-off command's rtl check failed on its optimised
+  reading of the RTL, which it read 2,170 s into the proof on the written
+  readings, with patience 8. Run alone on the same build
+  (`signoff run signoff/txnc.toml --only rtl -j 10`), the check proved the
+  written readings in 115 s and passed 6 of 6. The layout was built from
+  the RTL that the check read (the stage stamps compare equal), and
+  release 1.2 showed the same failure in one of its three full runs. The
+  row in signoff/pending starts with 'tool:', and the passing run stands
+  in until a full run passes.
 - The bench's twelve runs take 31.6 to 53.3 s together, depending on the
   machine's load, against the 40 s that the sign-off command asks for. They
   took 44.2 s inside run 019's sign-off run and 53.3 s in the first release
   run beside the hand-off sessions, but 35.5 s in the second release run
-  alone and 31.6 s in CI of ad90c80. The two new tests of 7e043c8 added about 9 s.
+  alone and 31.6 s in CI of ad90c80. The two new tests of 7e043c8 added
+  about 9 s, and restart_trip (ebc2c0c) about 2 to 2.6 s: 33.1 s inside run
+  020's sign-off run, 42.7 and 51.0 s in two bench runs beside other work.
 - CI takes 22 to 27 minutes against its aim of 20: 26 min 26 s alone at
   e018d6f and 21 min 48 s at nice 19 at ad90c80. Synthesis, floorplan and
   global placement of the full block take 20 to 24 minutes of it, beside
   the bench, mutants and coverage.
-- The rtl check's proof of release 1.2 takes 2,236 to about 2,400 s. With
-  the sign-off configuration's patience at 4, the first release run turned
-  to the command's optimised reading of the RTL after about 2,400 s and
-  failed on its register names; patience 8 (85c49c5) gives it twice the
-  time. How the command chooses that reading was not read
-  (runs/RELEASE_1.2.rst, section 3).
+- The rtl check's proof of release 1.2 took 2,236 and 2,341 s in the runs
+  that passed. The run that failed turned to the optimised reading after
+  about 2,470 s at patience 4, and run 020 after 2,170 s at patience 8, so
+  the patience of 85c49c5 did not prevent the turn. How the command
+  chooses that reading was not read (runs/RELEASE_1.2.rst, section 3;
+  runs/020_release_1_2_1.rst, section 3.1).
 - The four-state check fails on the routed netlists of releases 1.0.1 and
   1.1 (266 and 386 of 1,140 unknown, the pessimism of the lane sums); those
   releases keep it as a known failed step.
@@ -139,11 +175,9 @@ Open:
   checks of the bench judge an outcome that the specification leaves free
   (Verification Plan, section 3.1). The block_start test has the
   weaknesses listed in the Verification Plan (its aim rests on a fixed model
-  refit time, and one seed of its case).
-- In REFIT_MODE 2, a model refit after a stream restart that trips the
-  guard is followed by filter refits as the RLS Engine, section 4.1,
-  requires, so the estimate stays held (MODEL_RELOAD raised) until REFIT_EN
-  is cleared or the mode changed.
+  refit time, and one seed of its case), and so has the restart_trip test
+  (one trip before the swap, filter refits without updates, MEM_DEPTH 4
+  only).
 - Release 1.1's ECO route left one marker at u_apb's new cells in each
   first round (runs 015 to 017), which was not traced.
 
@@ -204,6 +238,7 @@ run in a clean clone with `build/` linked to an empty folder.
 | 1.0.1 (run 014) | fe8a43e | `git checkout fe8a43e && make signoff THREADS=10`, then `git checkout bbd9360` (the testbench of the release bars) and `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release`, and `make handoff THREADS=4` |
 | 1.1 (run 017) | 9760120 | `git checkout 9760120 && make signoff THREADS=10` (the base, the ECO and both sign-offs), then `git checkout 52923e8` (the record rows of txnc-rxc_clip) and `signoff run signoff/txnc_rxc_clip.toml --release -j 10 --out build/signoff_release_rxc_clip`, and `make handoff-eco THREADS=4` |
 | 1.2 (run 019) | ad90c80 | `git checkout ad90c80 && make signoff THREADS=10`, which wrote the rows of `txnc` to runs/signoff.csv (committed at 1387b5e); then `git checkout 85c49c5` (the record rows and patience 8) and `signoff run signoff/txnc.toml --release -j 10 --out build/signoff_release`, and `make handoff THREADS=4` |
+| 1.2.1 (run 020), not signed off | ebc2c0c | `git checkout ebc2c0c && make gds THREADS=10`, then `git checkout c07bdeb` (the test and documents, the record rows taken out) and `make signoff THREADS=10`, which failed in the rtl check and in check_routed |
 
 `build/` is a link made by hand to a folder under /var/cache, and is not
 committed. Without it, `make` builds into a plain `build/` folder.
