@@ -18,11 +18,14 @@ off.** Its one change from release 1.2 (ebc2c0c) makes REFIT_MODE 2 take
 model refits after a stream restart until one swaps. Run 020 built it from
 synthesis to GDS with every setup, hold, slew, drop, DRC and LVS check of
 the sign-off command passed, but `make signoff` failed in two steps. The
-command's rtl check turned to its optimised reading of the RTL after 2,170 s
-and failed on unpaired register names, as in the first release run of
-release 1.2 (run alone, the same check passed in 185 s), and check_routed measured 96.4 ps of clk_core skew and 359.8 ps
-of insertion delay, both from one level-5 clock net
-(clknet_5_14_0_clk_core_regs). Both stand in signoff/pending.
+command's rtl check turned to its optimised reading of the RTL after
+2,170 s and failed on unpaired register names, as in the first release run
+of release 1.2, although the same check run alone passed in 185 s. The
+project's check_routed measured 96.4 ps of clk_core skew and 359.8 ps of
+insertion delay, both from one level-5 clock net
+(clknet_5_14_0_clk_core_regs). Both stand in signoff/pending. The next step
+is a scripted ECO on run 020's routed block that splits that net, with
+hold repair, and a new sign-off run.
 
 **Release 1.2 is signed off** (run 019, commit ad90c80): `SIGNOFF
 PASS` in one clean-clone `make signoff THREADS=10`, with all six steps of
@@ -78,7 +81,7 @@ runs/README.rst lists every run.
 | Frozen base, ECO route | release 1.1 only | - | - | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; 489 nets routed, 0 markers, 834 s |
 | Release bars | `--release` gives SIGNOFF PASS | not run | SIGNOFF PASS, 28 passed, record 16 of 16 (85c49c5; the first run at 6e34cef with patience 4 failed rtl) | SIGNOFF PASS, 29 passed |
 | Hand-off views | read-back check passes | not run | HANDOFF_CHECK PASS: 0 of 124 model figures outside 5.0 ps of flat timing (largest 0.01 ps), LEF and GDS pins equal; spoiled views fail (`make handoff`, 6e34cef) | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) |
-| CI time | about 20 minutes | not run before landing | 26 min 26 s, 6 of 6 steps, fresh clone of e018d6f with an empty HOME, alone (global placement 23 min 51 s of it); 21 min 48 s at ad90c80, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone |
+| CI time | about 20 minutes | 20 min 48 s, 6 of 6 steps, fresh clone of e7a8e2e with an empty HOME, alone (bench runs 36.8 s) | 26 min 26 s, 6 of 6 steps, fresh clone of e018d6f with an empty HOME, alone (global placement 23 min 51 s of it); 21 min 48 s at ad90c80, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone |
 
 ## Closed and open
 
@@ -149,11 +152,12 @@ Open:
   run beside the hand-off sessions, but 35.5 s in the second release run
   alone and 31.6 s in CI of ad90c80. The two new tests of 7e043c8 added
   about 9 s, and restart_trip (ebc2c0c) about 2 to 2.6 s: 33.1 s inside run
-  020's sign-off run, 42.7 and 51.0 s in two bench runs beside other work.
-- CI takes 22 to 27 minutes against its aim of 20: 26 min 26 s alone at
-  e018d6f and 21 min 48 s at nice 19 at ad90c80. Synthesis, floorplan and
-  global placement of the full block take 20 to 24 minutes of it, beside
-  the bench, mutants and coverage.
+  020's sign-off run, 36.8 s in CI of e7a8e2e, and 42.7 and 51.0 s in two
+  bench runs beside other work.
+- CI takes 21 to 27 minutes against its aim of 20: 26 min 26 s alone at
+  e018d6f, 21 min 48 s at nice 19 at ad90c80 and 20 min 48 s alone at
+  e7a8e2e. Synthesis, floorplan and global placement of the full block
+  take 18 to 24 minutes of it, beside the bench, mutants and coverage.
 - The rtl check's proof of release 1.2 took 2,236 and 2,341 s in the runs
   that passed. The run that failed turned to the optimised reading after
   about 2,470 s at patience 4, and run 020 after 2,170 s at patience 8, so
