@@ -130,15 +130,23 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(call ORFS_AT,$(ROUTE_THREADS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO (flow/eco.tcl) runs on the stock fill step's copy of the routed
-# database, before the final report: check, flavor swaps for slew and hold,
-# then buffer repair and its route only for a hold miss left after them
+# database, before the final report: check, the split of a clock tree net
+# whose wire makes some of its loads late, with its route and a new check
+# when a net was split, flavor swaps for slew and hold, then buffer repair
+# and its route only for a hold miss left after them. The routes take the
+# routing rule's thread count.
 $(STAMPS)/6_final.sha256: STAGE_INPUTS = flow/final_pre.tcl flow/eco.tcl flow/grt_pre.tcl
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/6_final.sha256
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check  TXNC_ECO_PHASE=check
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock  TXNC_ECO_PHASE=clock
+	if [ -f $(RESULTS)/6_0_eco.todo ]; then \
+	  $(call ORFS_AT,$(ROUTE_THREADS)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_route TXNC_ECO_PHASE=route && \
+	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_check TXNC_ECO_PHASE=check; \
+	fi
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_swap   TXNC_ECO_PHASE=swap
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_repair TXNC_ECO_PHASE=repair
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route  TXNC_ECO_PHASE=route
+	$(call ORFS_AT,$(ROUTE_THREADS)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route TXNC_ECO_PHASE=route
 	$(ORFS) do-6_report elapsed
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

@@ -2,13 +2,18 @@
 # eco.tcl : slew and hold repair on the routed database
 # ==============================================================================
 
-# Run by 'make final' on the stock fill step's database, in four sessions
-# that TXNC_ECO_PHASE names (check, swap, repair, route). One session that
+# Run by 'make final' on the stock fill step's database, in sessions that
+# TXNC_ECO_PHASE names (check, clock, swap, repair, route), in the order
+# check, clock, route, check, swap, repair, route. One session that
 # extracted, repaired and routed ran out of the machine's 47 GB on the run
 # 006 database, and the detailed router alone peaks at 43 GB on this block.
 #
 # check  extracts the routed block and reports hold at each corner and every
 #        pin over its slew limit.
+# clock  splits a clock tree net whose wire makes some of its tree-buffer
+#        loads late (see below). The route phase then routes the touched
+#        nets, and the check that follows extracts the result, so that the
+#        swaps and the hold repair see the new tree.
 # swap   changes the threshold-voltage flavor of cells (R, L, SL), which in
 #        this kit share one footprint, pins and wiring: a slow driver of a
 #        net over its slew limit becomes faster, loads of such a net take
@@ -35,7 +40,7 @@ set repaired $results/6_0_eco_repair.odb
 set flow_dir [file dirname [file normalize [info script]]]
 set started  [clock seconds]
 
-if {$phase ni {check swap repair route}} {
+if {$phase ni {check clock swap repair route}} {
   error "eco: unknown phase $phase"
 }
 if {$phase in {repair route} && ![file exists $todo]} {
@@ -92,6 +97,85 @@ proc pin_nets {block} {
     }
   }
   return $nets
+}
+
+# The end of an edit on the routed database, which began with
+# remove_fillers, the states before it and global_route -start_incremental:
+# legalize with every unchanged cell locked, so that only the new and
+# resized cells move and the routing of the rest stays valid, take the
+# wires off every net of a new, resized or moved cell and every net that
+# gained or lost a pin, and end the incremental global route. Returns the
+# counts of added and changed cells and the touched nets.
+proc finish_edit {block cells_before pins_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched {}
+  set added 0
+  set changed 0
+  dict for {name state} [cell_states $block] {
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[dict get $cells_before $name] ne $state} {
+      incr changed
+    } else {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set pins_after [pin_nets $block]
+  dict for {pin net} $pins_after {
+    if {![dict exists $pins_before $pin]} {
+      dict set touched $net 1
+    } elseif {[dict get $pins_before $pin] ne $net} {
+      dict set touched $net 1
+      dict set touched [dict get $pins_before $pin] 1
+    }
+  }
+  dict for {pin net} $pins_before {
+    if {![dict exists $pins_after $pin]} {
+      dict set touched $net 1
+    }
+  }
+
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $added cells added, $changed cells resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
+  if {[dict size $touched] > 0} {
+    # A die that is read back from its wires can show overflow that its own
+    # global route did not have. The detailed router is the judge of it.
+    global_route -end_incremental -allow_congestion
+  }
+  return [list $added $changed [dict size $touched]]
 }
 
 # ------------------------------------------------------------------------------
@@ -170,6 +254,183 @@ if {$phase eq "check"} {
   foreach item $over {
     puts [format "eco: slew %s %.1f ps, limit %.1f ps" {*}[lrange $item 0 0] \
       [lindex $item 2] [lindex $item 1]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree nets whose wire makes some loads late
+# ------------------------------------------------------------------------------
+
+# The tree builder sizes a net from the placement's estimate of its wire,
+# which can miss a long route. In run 020 clknet_5_14_0_clk_core_regs
+# carried 191 um of routed wire (140 um on M5) from its driver to nine
+# leaf buffers; once extracted, seven of them saw 164 to 198 ps of slew at
+# SS, against 58 to 68 ps in the estimate, and their inputs arrived 52 to
+# 65 ps after the driver's output, so that their registers came up to
+# 360 ps, past the clock plan's insertion and skew limits. Every other net
+# of the tree spread its loads' arrivals by 33 ps or less.
+#
+# A tree net whose loads are all tree buffers (or the tree builder's dummy
+# loads, which are inverters), and whose loads' arrivals
+# spread by more than TXNC_ECO_CLOCK_SPREAD ps (default 40, half of the
+# register skew limit), is split at the largest gap between its loads'
+# arrivals. The late loads are grouped by place (a load joins a group
+# with a member within TXNC_ECO_CLOCK_GROUP um, default 20), and each
+# group gets a buffer of the driver's cell at its centre, fed from the
+# driver's own input net, so that it stands at the driver's depth in the
+# tree. TXNC_ECO_CLOCK = 0 reports the nets and changes nothing.
+
+proc tree_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[regexp {^BUF} $name] && ![string match *_trim* [$inst getName]]}]
+}
+
+proc late_groups {net spread_ps group_um dbu} {
+  set source [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![tree_buffer [$iterm getInst]] && ![regexp {^(CK)?INV} [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    }
+    set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    if {$arrival eq ""} {
+      error "eco: no clock arrival at [$iterm getName]"
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend loads [list $iterm $arrival $x $y]
+  }
+  if {[llength $loads] < 2} {
+    return {}
+  }
+  set loads [lsort -real -index 1 $loads]
+  if {[lindex $loads end 1] - [lindex $loads 0 1] <= $spread_ps} {
+    return {}
+  }
+  # The largest gap between neighbouring arrivals divides early from late
+  set cut 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set gap [expr {[lindex $loads $i 1] - [lindex $loads [expr {$i - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set late [lrange $loads $cut end]
+  # Groups by place, single linkage
+  set groups {}
+  foreach load $late {
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        if {(abs([lindex $member 2] - [lindex $load 2]) + abs([lindex $member 3] - [lindex $load 3]))
+            <= $group_um * $dbu} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set joined [concat $joined $group]
+      } else {
+        lappend rest $group
+      }
+    }
+    lappend rest [concat $joined [list $load]]
+    set groups $rest
+  }
+  return [list [lindex $loads 0 1] [lindex $loads end 1] $widest $groups]
+}
+
+if {$phase eq "clock"} {
+  set spread_ps [eco_setting TXNC_ECO_CLOCK_SPREAD 40.0]
+  set group_um  [eco_setting TXNC_ECO_CLOCK_GROUP 20.0]
+  set apply     [expr {[eco_setting TXNC_ECO_CLOCK 1] eq "1"}]
+  file delete -force $todo $repaired $results/6_1_fill_pre_clock.odb
+  read_parasitics $spef
+  # Pin properties read the timing graph, which a timing update builds
+  puts [format "eco: setup %.1f ps, hold %.1f ps before the clock splits" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![tree_buffer $driver] || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set found [late_groups $net $spread_ps $group_um $dbu]
+    if {[llength $found]} {
+      lappend plans $net $found
+    }
+  }
+  puts "eco: [expr {[llength $plans] / 2}] clock tree nets whose loads spread by more than $spread_ps ps"
+  foreach {net found} $plans {
+    lassign $found earliest latest gap groups
+    puts [format "eco: clock %s loads from %.1f to %.1f ps, split at a gap of %.1f ps into %d groups" \
+      [$net getName] $earliest $latest $gap [llength $groups]]
+    foreach group $groups {
+      foreach load $group {
+        lassign $load iterm arrival x y
+        puts [format "eco: clock   %-40s %.1f ps at (%.1f, %.1f) um" [$iterm getName] $arrival \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+      puts "eco: clock   -- group end"
+    }
+  }
+  if {![llength $plans]} {
+    puts "eco: clock tree unchanged"
+  } elseif {!$apply} {
+    puts "eco: clock splits are off (TXNC_ECO_CLOCK=0), database unchanged"
+  } else {
+    remove_fillers
+    set cells_before [cell_states $block]
+    set pins_before  [pin_nets $block]
+    source $::env(FASTROUTE_TCL)
+    source $flow_dir/grt_pre.tcl
+    global_route -start_incremental
+
+    set count 0
+    foreach {net found} $plans {
+      set driver [[$net getFirstOutput] getInst]
+      set feed [[$driver findITerm A] getNet]
+      foreach group [lindex $found 3] {
+        incr count
+        set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_eco$count"]
+        set output [odb::dbNet_create $block "[$net getName]_eco$count"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+          lassign $load iterm - x y
+          $iterm disconnect
+          $iterm connect $output
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set master [$driver getMaster]
+        $buffer setLocation [expr {int($sum_x / [llength $group] - [$master getWidth] / 2)}] \
+          [expr {int($sum_y / [llength $group] - [$master getHeight] / 2)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: clock buffer %s on %s drives %d loads of %s" [$buffer getName] \
+          [$feed getName] [llength $group] [$net getName]]
+      }
+    }
+    global_connect
+    lassign [finish_edit $block $cells_before $pins_before] added changed touched
+    set file [open $todo w]
+    puts $file [list kind clock added $added changed $changed nets $touched]
+    close $file
+    write_db $repaired
   }
 }
 
@@ -440,85 +701,15 @@ if {$phase eq "repair"} {
   set_dont_use $::env(DONT_USE_CELLS)
   repair_timing -hold -hold_margin $margin_ps -verbose
 
-  # Legalize with every unchanged cell locked, so that only the new and
-  # resized cells move and the routing of the rest stays valid
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-      continue
-    }
-    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Touched nets: every net of a new, resized or moved cell, and every
-  # net that gained or lost a pin
-  set touched {}
-  set added 0
-  set changed 0
-  dict for {name state} [cell_states $block] {
-    if {![dict exists $cells_before $name]} {
-      incr added
-    } elseif {[dict get $cells_before $name] ne $state} {
-      incr changed
-    } else {
-      continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-  set pins_after [pin_nets $block]
-  dict for {pin net} $pins_after {
-    if {![dict exists $pins_before $pin]} {
-      dict set touched $net 1
-    } elseif {[dict get $pins_before $pin] ne $net} {
-      dict set touched $net 1
-      dict set touched [dict get $pins_before $pin] 1
-    }
-  }
-  dict for {pin net} $pins_before {
-    if {![dict exists $pins_after $pin]} {
-      dict set touched $net 1
-    }
-  }
-
-  set destroyed 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: $added cells added, $changed cells resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
-  if {[dict size $touched] == 0} {
+  lassign [finish_edit $block $cells_before $pins_before] added changed touched
+  if {$touched == 0} {
     file delete $todo
     puts "eco: repair changed nothing, database unchanged"
     exit
   }
 
-  # A die that is read back from its wires can show overflow that its own
-  # global route did not have. The detailed router is the judge of it.
-  global_route -end_incremental -allow_congestion
-
   set file [open $todo w]
-  puts $file [concat $plan [list added $added changed $changed nets [dict size $touched]]]
+  puts $file [concat $plan [list kind hold added $added changed $changed nets $touched]]
   close $file
   write_db $repaired
 }
@@ -588,9 +779,13 @@ if {$phase eq "route"} {
   global_connect
   check_placement -verbose
 
-  exec cp $results/6_1_fill.odb $results/6_1_fill_pre_eco.odb
+  # The database before the clock split is kept as 6_1_fill_pre_clock.odb,
+  # the one before the hold buffers as 6_1_fill_pre_eco.odb
+  set kind [dict get $plan kind]
+  exec cp $results/6_1_fill.odb $results/[expr {$kind eq "clock" ? "6_1_fill_pre_clock.odb" : "6_1_fill_pre_eco.odb"}]
   write_db $results/6_1_fill.odb
-  puts "eco: [dict get $plan added] hold buffers, [dict get $plan nets] nets routed again, 0 violations"
+  file delete $todo $repaired
+  puts "eco: [dict get $plan added] $kind buffers, [dict get $plan nets] nets routed again, 0 violations"
 }
 
 puts [format "eco: %s phase took %d s" $phase [expr {[clock seconds] - $started}]]
