@@ -133,20 +133,49 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # database, before the final report: check, the split of a clock tree net
 # whose wire makes some of its loads late, with its route and a new check
 # when a net was split, flavor swaps for slew and hold, then buffer repair
-# and its route only for a hold miss left after them. The routes take the
-# routing rule's thread count.
-$(STAMPS)/6_final.sha256: STAGE_INPUTS = flow/final_pre.tcl flow/eco.tcl flow/grt_pre.tcl
+# and its route only for a hold miss left after them.
+#
+# TOUCHED_ROUTE routes the nets that a clock or repair phase touched, alone,
+# with every other net held (flow/eco_route.tcl), and lays their wires into
+# 6_1_fill.odb (flow/eco_splice.tcl), keeping the database before as the
+# backup named. A route that ends with markers names the new cells beside
+# them, which the phase moves before the next of ECO_ROUNDS rounds. It does
+# nothing when the phase left no 6_0_eco_repair.odb. Arguments: phase,
+# backup, make command, results folder, work folder.
+ECO_ROUNDS = 3
+TOUCHED_ENV = TXNC_ECO_IN=$(4)/6_0_eco_repair.odb TXNC_ECO_NETS=$(4)/6_0_eco_route_nets.txt \
+              TXNC_ECO_CELLS=$(4)/6_0_eco_route_cells.txt TXNC_ECO_WORK=$(5)/eco_route \
+              TXNC_THREADS=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=10
+TOUCHED_ROUTE = if [ -f $(4)/6_0_eco_repair.odb ]; then \
+	  mkdir -p $(5)/eco_route && rm -f $(5)/eco_route/moves.txt && \
+	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    rm -f $(5)/eco_route/eco_route_move.txt; \
+	    $(3) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1)_route_def $(TOUCHED_ENV) TXNC_ECO_ROUTE_PHASE=def && \
+	    $(3) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1)_route_$$round $(TOUCHED_ENV) TXNC_ECO_ROUTE_PHASE=route && break; \
+	    [ -s $(5)/eco_route/eco_route_move.txt ] && [ $$round -lt $(ECO_ROUNDS) ] || exit 1; \
+	    cat $(5)/eco_route/eco_route_move.txt >> $(5)/eco_route/moves.txt; \
+	    $(3) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1)_$$round TXNC_ECO_PHASE=$(1) \
+	      TXNC_ECO_MOVE=$(5)/eco_route/moves.txt || exit 1; \
+	  done && \
+	  $(3) run RUN_SCRIPT=flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1)_splice $(TOUCHED_ENV) \
+	    TXNC_ECO_OUT=$(4)/6_0_eco_spliced.odb && \
+	  cp $(4)/6_1_fill.odb $(4)/$(2) && mv $(4)/6_0_eco_spliced.odb $(4)/6_1_fill.odb && \
+	  rm $(4)/6_0_eco_repair.odb; \
+	fi
+
+$(STAMPS)/6_final.sha256: STAGE_INPUTS = flow/final_pre.tcl flow/eco.tcl flow/eco_access.tcl flow/eco_route.tcl \
+                                        flow/eco_splice.tcl flow/grt_pre.tcl
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/6_final.sha256
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check  TXNC_ECO_PHASE=check
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock  TXNC_ECO_PHASE=clock
-	if [ -f $(RESULTS)/6_0_eco.todo ]; then \
-	  $(call ORFS_AT,$(ROUTE_THREADS)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_route TXNC_ECO_PHASE=route && \
+	$(call TOUCHED_ROUTE,clock,6_1_fill_pre_clock.odb,$(ORFS),$(RESULTS),$(WORK))
+	if [ -f $(RESULTS)/6_1_fill_pre_clock.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_check TXNC_ECO_PHASE=check; \
 	fi
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_swap   TXNC_ECO_PHASE=swap
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_repair TXNC_ECO_PHASE=repair
-	$(call ORFS_AT,$(ROUTE_THREADS)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route TXNC_ECO_PHASE=route
+	$(call TOUCHED_ROUTE,repair,6_1_fill_pre_eco.odb,$(ORFS),$(RESULTS),$(WORK))
 	$(ORFS) do-6_report elapsed
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
@@ -196,7 +225,7 @@ check-signoff-judge:
 	bash scripts/signoff.sh --judge tests/cases/signoff_pass.log
 	! bash scripts/signoff.sh --judge tests/cases/signoff_open.log
 
-# The ECO's patch reader (flow/eco_apply.tcl) on a DEF written here and on a
+# The ECO's patch reader (flow/eco_access.tcl) on a DEF written here and on a
 # spoiled copy that it must refuse; tclsh only, no database
 .PHONY: check-eco-patches
 check-eco-patches:
@@ -429,7 +458,7 @@ ECO_APPLY = $(ECO_ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_
             TXNC_ECO_SCRIPT=$(ECO_RESULTS)/6_0_eco_netlist.tcl TXNC_SKEW_PLAN=constraints/skew_plan.csv \
             TXNC_ECO_MOVE=$(ECO_RESULTS)/6_0_eco_move.txt
 
-$(ECO_STAMPS)/6_0_eco_placed.sha256: STAGE_INPUTS = flow/eco_apply.tcl constraints/skew_plan.csv
+$(ECO_STAMPS)/6_0_eco_placed.sha256: STAGE_INPUTS = flow/eco_apply.tcl flow/eco_access.tcl constraints/skew_plan.csv
 $(ECO_RESULTS)/6_0_eco_placed.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_netlist.tcl $(ECO_STAMPS)/6_0_eco_placed.sha256
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
@@ -444,8 +473,6 @@ $(ECO_RESULTS)/6_0_eco_placed.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS
 ECO_ROUTE_ENV = TXNC_ECO_IN=$(ECO_RESULTS)/6_0_eco_placed.odb TXNC_ECO_NETS=$(ECO_RESULTS)/6_0_eco_nets.txt \
                 TXNC_ECO_CELLS=$(ECO_RESULTS)/6_0_eco_cells.txt TXNC_ECO_WORK=$(ECO_WORK)/route \
                 TXNC_THREADS=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=10
-ECO_ROUNDS = 3
-
 $(ECO_STAMPS)/6_1_fill.sha256: STAGE_INPUTS = flow/eco_route.tcl flow/eco_splice.tcl flow/eco.tcl
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_placed.odb $(ECO_STAMPS)/6_1_fill.sha256
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -463,7 +490,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_placed.odb $(ECO_STAMPS)/6_1
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check  TXNC_ECO_PHASE=check
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_swap   TXNC_ECO_PHASE=swap
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_repair TXNC_ECO_PHASE=repair
-	$(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route  TXNC_ECO_PHASE=route
+	$(call TOUCHED_ROUTE,repair,6_1_fill_pre_eco.odb,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_WORK))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report

@@ -3,17 +3,14 @@
 # ==============================================================================
 
 # Run by 'make final' on the stock fill step's database, in sessions that
-# TXNC_ECO_PHASE names (check, clock, swap, repair, route), in the order
-# check, clock, route, check, swap, repair, route. One session that
+# TXNC_ECO_PHASE names (check, clock, swap, repair). One session that
 # extracted, repaired and routed ran out of the machine's 47 GB on the run
 # 006 database, and the detailed router alone peaks at 43 GB on this block.
 #
 # check  extracts the routed block and reports hold at each corner and every
 #        pin over its slew limit.
 # clock  splits a clock tree net whose wire makes some of its tree-buffer
-#        loads late (see below). The route phase then routes the touched
-#        nets, and the check that follows extracts the result, so that the
-#        swaps and the hold repair see the new tree.
+#        loads late (see below).
 # swap   changes the threshold-voltage flavor of cells (R, L, SL), which in
 #        this kit share one footprint, pins and wiring: a slow driver of a
 #        net over its slew limit becomes faster, loads of such a net take
@@ -21,16 +18,24 @@
 #        path below the hold margin become slower. No wire changes, so the
 #        database needs no routing, only a new GDS. Writes 6_1_fill.odb when
 #        a cell changed, and keeps the one before as 6_1_fill_pre_swap.odb.
-# repair, route
-#        hold below TXNC_ECO_REPAIR_BELOW (ps, default 0) after the swaps
-#        is repaired by buffers up to TXNC_ECO_HOLD_MARGIN, with an
-#        incremental route, unless TXNC_ECO_REPAIR is 0. The detailed
-#        router still works the whole die in each pass (24 minutes a pass
-#        on this block in run 009), so buffers are kept for real misses
-#        and the swaps serve the margin.
-#        The result replaces 6_1_fill.odb, whose constraints stay
-#        6_1_fill.sdc, only when the route ends clean. The database before
-#        it is kept as 6_1_fill_pre_eco.odb.
+# repair hold below TXNC_ECO_REPAIR_BELOW (ps, default 0) after the swaps
+#        is repaired by buffers up to TXNC_ECO_HOLD_MARGIN, unless
+#        TXNC_ECO_REPAIR is 0. Each route costs a session and an
+#        extraction, so buffers are kept for real misses and the swaps
+#        serve the margin.
+#
+# A clock or repair phase that changed the block writes 6_0_eco_repair.odb
+# with the touched nets unwired, and lists the touched nets and new cells
+# (6_0_eco_route_nets.txt, 6_0_eco_route_cells.txt). The makefile then
+# routes those nets alone with every other net held (flow/eco_route.tcl), because the
+# detailed router, started on the whole routed block, reads its clock pin
+# stubs back without their taper and reports 554 markers that are not
+# there (runs/012_eco_route_trial.rst, runs/015_eco_rxc_clip.rst), and
+# lays their wires into 6_1_fill.odb (flow/eco_splice.tcl). The database
+# before a clock split is kept as 6_1_fill_pre_clock.odb, the one before
+# hold buffers as 6_1_fill_pre_eco.odb. A clock split is extracted again
+# by a second check, so that the swaps and the hold repair see the new
+# tree.
 
 set phase    $::env(TXNC_ECO_PHASE)
 set results  $::env(RESULTS_DIR)
@@ -40,23 +45,16 @@ set repaired $results/6_0_eco_repair.odb
 set flow_dir [file dirname [file normalize [info script]]]
 set started  [clock seconds]
 
-if {$phase ni {check clock swap repair route}} {
+if {$phase ni {check clock swap repair}} {
   error "eco: unknown phase $phase"
 }
-if {$phase in {repair route} && ![file exists $todo]} {
+if {$phase eq "repair" && ![file exists $todo]} {
   puts "eco: $phase skipped, no hold repair needed"
   exit
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-if {$phase eq "route"} {
-  if {![file exists $repaired]} {
-    error "eco: $repaired is missing, run the repair phase first"
-  }
-  load_design [file tail $repaired] 6_1_fill.sdc
-} else {
-  load_design 6_1_fill.odb 6_1_fill.sdc
-}
+load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -105,7 +103,7 @@ proc pin_nets {block} {
 # resized cells move and the routing of the rest stays valid, take the
 # wires off every net of a new, resized or moved cell and every net that
 # gained or lost a pin, and end the incremental global route. Returns the
-# counts of added and changed cells and the touched nets.
+# counts of added and changed cells, the touched nets and the new cells.
 proc finish_edit {block cells_before pins_before} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -127,9 +125,11 @@ proc finish_edit {block cells_before pins_before} {
   set touched {}
   set added 0
   set changed 0
+  set new_cells {}
   dict for {name state} [cell_states $block] {
     if {![dict exists $cells_before $name]} {
       incr added
+      dict set new_cells $name [$block findInst $name]
     } elseif {[dict get $cells_before $name] ne $state} {
       incr changed
     } else {
@@ -175,7 +175,72 @@ proc finish_edit {block cells_before pins_before} {
     # global route did not have. The detailed router is the judge of it.
     global_route -end_incremental -allow_congestion
   }
-  return [list $added $changed [dict size $touched]]
+  return [list $added $changed $touched $new_cells]
+}
+
+# The input of the route of the touched nets alone (flow/eco_route.tcl),
+# which holds every other net as fixed wiring: new cells moved until each
+# pin has free M2 and no held M1 lies over them (flow/eco_access.tcl),
+# cells that the last route named (TXNC_ECO_MOVE) first, then fill, the
+# lists of touched nets and new cells, and the database.
+proc write_route_input {block touched new_cells file} {
+  global flow_dir results
+  set ::eco_cells $new_cells
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+      lappend placed $inst
+    }
+  }
+  source $flow_dir/eco_access.tcl
+  access_prepare $block $touched
+  set named {}
+  if {[info exists ::env(TXNC_ECO_MOVE)] && [file exists $::env(TXNC_ECO_MOVE)]} {
+    foreach name [lsort -unique [split [string trim [exec cat $::env(TXNC_ECO_MOVE)]] \n]] {
+      if {[dict exists $new_cells $name]} {
+        lappend named [dict get $new_cells $name]
+      }
+    }
+    # A blockage over a legal cell does not make the legalizer move it, so a
+    # named cell is first taken 3 um east of its place
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst $named {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 3 * $dbu}] $y
+    }
+    puts "eco: [llength $named] cells named by the last route are moved"
+  }
+  access_rounds $named
+  foreach blockage $::blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco: $::moves moves for free M2 over the pins"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # Nets of fewer than two pins carry no wire and are not routed
+  set nets_file [open $results/6_0_eco_route_nets.txt w]
+  set count 0
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
+      puts $nets_file $name
+      incr count
+    }
+  }
+  close $nets_file
+  set cells_file [open $results/6_0_eco_route_cells.txt w]
+  foreach name [lsort [dict keys $new_cells]] {
+    puts $cells_file $name
+  }
+  close $cells_file
+  write_db $file
+  puts "eco: $file written for the route of $count touched nets"
 }
 
 # ------------------------------------------------------------------------------
@@ -237,7 +302,8 @@ proc slew_pins {margin_ps} {
 # ------------------------------------------------------------------------------
 
 if {$phase eq "check"} {
-  file delete -force $todo $repaired $results/6_1_fill_pre_eco.odb $results/6_1_fill_pre_swap.odb
+  file delete -force $todo $repaired $results/6_1_fill_pre_eco.odb $results/6_1_fill_pre_swap.odb \
+    $results/6_0_eco_route_nets.txt $results/6_0_eco_route_cells.txt
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -426,11 +492,8 @@ if {$phase eq "clock"} {
       }
     }
     global_connect
-    lassign [finish_edit $block $cells_before $pins_before] added changed touched
-    set file [open $todo w]
-    puts $file [list kind clock added $added changed $changed nets $touched]
-    close $file
-    write_db $repaired
+    lassign [finish_edit $block $cells_before $pins_before] added changed touched new_cells
+    write_route_input $block $touched $new_cells $repaired
   }
 }
 
@@ -667,7 +730,7 @@ if {$phase eq "swap"} {
   if {$hold_after >= $margin_ps} {
     puts "eco: no hold repair needed"
   } elseif {$hold_after >= $repair_below} {
-    puts [format "eco: hold %.1f ps is below the margin of %.1f ps and at or above %.1f ps (TXNC_ECO_REPAIR_BELOW): no buffer repair, whose detailed route works the whole die" \
+    puts [format "eco: hold %.1f ps is below the margin of %.1f ps and at or above %.1f ps (TXNC_ECO_REPAIR_BELOW): no buffer repair" \
       $hold_after $margin_ps $repair_below]
   } elseif {!$repair} {
     puts "eco: hold slack below the margin, buffer repair is off (TXNC_ECO_REPAIR=0)"
@@ -701,91 +764,13 @@ if {$phase eq "repair"} {
   set_dont_use $::env(DONT_USE_CELLS)
   repair_timing -hold -hold_margin $margin_ps -verbose
 
-  lassign [finish_edit $block $cells_before $pins_before] added changed touched
-  if {$touched == 0} {
+  lassign [finish_edit $block $cells_before $pins_before] added changed touched new_cells
+  if {[dict size $touched] == 0} {
     file delete $todo
     puts "eco: repair changed nothing, database unchanged"
     exit
   }
-
-  set file [open $todo w]
-  puts $file [concat $plan [list kind hold added $added changed $changed nets $touched]]
-  close $file
-  write_db $repaired
-}
-
-# ------------------------------------------------------------------------------
-# Detailed route and fill
-# ------------------------------------------------------------------------------
-
-if {$phase eq "route"} {
-  set plan [string trim [exec cat $todo]]
-  puts "eco: routing [dict get $plan nets] touched nets"
-
-  # A damaged copy, to show that the phase fails
-  if {[info exists ::env(TXNC_SPOIL)]} {
-    puts "eco: spoiled by $::env(TXNC_SPOIL)"
-    source $::env(TXNC_SPOIL)
-  }
-
-  # A routed block can stop the router with DRT-1231 (a pin without an
-  # access point) on a net that the change did not touch. Those nets lose
-  # their wires too and the route starts again, for a few rounds at most.
-  set rounds 4
-  set command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend command -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  for {set round 1} {1} {incr round} {
-    set start [clock seconds]
-    set log $::env(LOG_DIR)/6_0_eco_route_$round.log
-    set failed [catch {tee -file $log $command} message]
-    puts [format "eco: route round %d took %d s" $round [expr {[clock seconds] - $start}]]
-    if {!$failed} {
-      break
-    }
-
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} \
-      [exec cat $log]]
-    set nets {}
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-    }
-    if {[dict size $nets] == 0 || $round == $rounds} {
-      error "eco: detailed route failed in round $round: $message"
-    }
-    foreach net [dict values $nets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "eco: round $round stopped with DRT-1231 on [dict size $nets] nets, their wires removed: [dict keys $nets]"
-  }
-
-  set violations [detailed_route_num_drvs]
-  if {$violations != 0} {
-    error "eco: $violations routing violations left, see 6_0_eco_drc.rpt"
-  }
-  if {![design_is_routed]} {
-    error "eco: nets left unrouted"
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  # The database before the clock split is kept as 6_1_fill_pre_clock.odb,
-  # the one before the hold buffers as 6_1_fill_pre_eco.odb
-  set kind [dict get $plan kind]
-  exec cp $results/6_1_fill.odb $results/[expr {$kind eq "clock" ? "6_1_fill_pre_clock.odb" : "6_1_fill_pre_eco.odb"}]
-  write_db $results/6_1_fill.odb
-  file delete $todo $repaired
-  puts "eco: [dict get $plan added] $kind buffers, [dict get $plan nets] nets routed again, 0 violations"
+  write_route_input $block $touched $new_cells $repaired
 }
 
 puts [format "eco: %s phase took %d s" $phase [expr {[clock seconds] - $started}]]

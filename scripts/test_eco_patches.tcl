@@ -1,9 +1,9 @@
 # ==============================================================================
-# test_eco_patches.tcl : the patch reader of flow/eco_apply.tcl on two DEFs
+# test_eco_patches.tcl : the patch reader of flow/eco_access.tcl on two DEFs
 # ==============================================================================
 
 # Runs in tclsh, without a database: takes the procedure held_shapes from
-# flow/eco_apply.tcl as it stands, gives it a block with no wired nets and a
+# flow/eco_access.tcl as it stands, gives it a block with no wired nets and a
 # write_def that copies a case file, and reads
 #   tests/cases/eco_held_patches.def          must give 1 M2 and 1 M1 patch
 #                                             (the touched net's patch and the
@@ -13,12 +13,12 @@
 # Exits 1 if either case goes otherwise, or if the procedure is not found.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set channel [open [file join $root flow/eco_apply.tcl] r]
+set channel [open [file join $root flow/eco_access.tcl] r]
 set source [read $channel]
 close $channel
 set start [string first "proc held_shapes " $source]
 if {$start < 0} {
-  puts "FAIL: proc held_shapes not found in flow/eco_apply.tcl"
+  puts "FAIL: proc held_shapes not found in flow/eco_access.tcl"
   exit 1
 }
 set end [expr {$start + 1}]
