@@ -89,6 +89,11 @@ wires off the tree:
 - a register that hangs on an upper net among leaf buffers, further than
   30 um from its driver, gets a buffer of its own on that net.
 
+After routing, a tree net whose loads' extracted arrivals spread by more
+than 40 ps has its late loads moved to buffers of their own at the same
+depth (Floorplan, Power Grid and Clock Tree, section 6), since
+the tree builder sees only the placement's estimate of a wire.
+
 The budget of each segment at the slow corner is given in the following
 table. A level is an SLVT BUFx12 with its M5 wire.
 

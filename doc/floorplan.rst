@@ -322,10 +322,22 @@ the reference register, and in run 006 the routed hold slack of scan_in[6]
 came out 22 ps below the estimate at global route.
 
 After detailed routing, flow/eco.tcl extracts the routed design and times
-it at both corners against the flow's constraints, in four sessions
-(check, swap, repair, route), because a single session ran out of the
+it at both corners against the flow's constraints, in sessions of its own
+(check, clock, swap, repair), because a single session ran out of the
 machine's 47 GB in a trial on the run 006 database.
 
+- The clock phase splits a tree net whose loads are all tree buffers and
+  whose loads' extracted arrivals spread by more than 40 ps, half of the
+  register skew limit. The net is cut at the largest gap between its
+  loads' arrivals, the late loads are grouped by place (20 um), and each
+  group gets a buffer of the driver's cell at its centre, fed from the
+  driver's own input, so that it stands at the same depth of the tree.
+  The tree builder sizes nets from the placement's estimate of their
+  wire: in run 020, clknet_5_14_0_clk_core_regs routed 191 um to nine leaf
+  buffers, seven of which saw 164 to 198 ps of slew once extracted,
+  against 58 to 68 ps in the estimate, and their registers reached
+  360 ps. Every other tree net spread its loads by 33 ps or less. A split
+  is routed and extracted again before the swaps.
 - The swap phase changes only the threshold-voltage flavor of cells, which
   in this kit share footprint, pins and wiring, so no wire changes. A net
   with a pin within 2 ps of its slew limit gets the driver flavor that
@@ -334,17 +346,18 @@ machine's 47 GB in a trial on the run 006 database.
   below the hold margin of 5 ps gets its fast cells one flavor slower,
   from the endpoint back, under the same setup floor.
 - Hold still below 0 ps after the swaps is repaired by buffers: the phase
-  takes out the fillers, inserts hold buffers, legalizes only the new and
-  resized cells, strips the wires of the touched nets, closes an
-  incremental global route and routes again. The detailed router still
-  works the whole die in each pass (24 min a pass in run 009), so buffers
-  are kept for real misses. On this block the buffer route has not ended
-  clean: the router, started on the routed database, reports 554 metal
-  spacing markers on M1 and M2 before it has changed anything that matters
-  (the same count with and without the ECO's change), and its second pass
-  leaves them all (runs/012_eco_route_trial.rst). They come from the
-  router's reading of tapered clock pin stubs at the double spacing of the
-  clock rule (runs/015_eco_rxc_clip.rst, section 3).
+  takes out the fillers, inserts hold buffers and legalizes only the new
+  and resized cells.
+- A clock split or hold buffers are routed as a functional ECO is: the
+  touched nets alone, with every other net held as fixed wiring
+  (flow/eco_route.tcl), after each new cell has been moved until its pins
+  have free M2 and no held M1 lies over it (flow/eco_access.tcl); the new
+  wires are then laid into the database (flow/eco_splice.tcl). The
+  detailed router started on the whole routed block reports 554 metal
+  spacing markers on M1 and M2 before it has changed anything
+  (runs/012_eco_route_trial.rst), because it reads the tapered clock pin
+  stubs back at the double spacing of the clock rule
+  (runs/015_eco_rxc_clip.rst, section 3).
 
 In run 010 the swaps repaired both signal-slew misses of run 009 and
 raised the flow's hold at the fast corner from -1.4 to +4.9 ps, with 48
