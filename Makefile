@@ -385,8 +385,8 @@ clean:
 # Functional ECO on a routed base
 # ------------------------------------------------------------------------------
 
-# Release 1.2 has no ECO. An ECO is named on the command line and brings
-# its patch eco/NAME.patch, its plan eco/NAME.json and a sign-off
+# Release 1.2.1 has no functional ECO. An ECO is named on the command line
+# and brings its patch eco/NAME.patch, its plan eco/NAME.json and a sign-off
 # configuration of the level txnc-NAME. The base's RTL and scripts stay as
 # they are. The patch goes to a copy of the sources, which is synthesized
 # alone, and the ECO adds the difference to the routed database of ECO_BASE.

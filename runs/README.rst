@@ -59,6 +59,11 @@ Run    Commit    Stage reached         WNS (ps)  TNS (ns)     Hold (ps)  Overflo
                  and check_routed
                  FAIL (clk_core skew
                  96.4 ps)
+021    7590e6e   final stage of 020    +10.3     0            +3.7       -         0, 0     135,835     18,807
+       (ECO)     with the clock split                         (FF)                          (placed)    cells
+                 and hold ECO, one
+                 make signoff,
+                 SIGNOFF PASS
 =====  ========  ====================  ========  ===========  =========  ========  =======  ==========  ================
 
 Run 003 has the RTL of commit d74b23c and the flow of commit 7eb3779, and
@@ -134,6 +139,15 @@ command failed only its rtl check, on the optimised reading of the RTL, and
 check_routed failed on clk_core skew and insertion delay behind one level-5
 clock net (020_release_1_2_1.rst, 020_signoff_summary.txt).
 
+Run 021 is release 1.2.1 as signed off: run 020's build, whose finishing
+stage the flow of 7590e6e redid with the clock split of
+clknet_5_14_0_clk_core_regs and 56 hold buffers, each routed as the
+touched nets alone. One ``make signoff THREADS=10`` gave ``SIGNOFF PASS``
+with all six project steps passed, clk_core skew 53.9 ps and insertion
+delay 312.7 ps (021_release_1_2_1_clock_eco.rst, 021_signoff_summary.txt).
+Its release bars gave ``SIGNOFF PASS`` at 8dbd84d, and its hand-off views
+passed their read-back check (RELEASE_1.2.1.rst, RELEASE_1.2.1_signoff.txt).
+
 Run 017 is release 1.1 from a clean clone at 9760120, with the repair
 after the apply step's moves of 8d07e3b: one ``make signoff THREADS=10``
 from synthesis through the ECO to both sign-offs, each ``SIGNOFF PASS``,
@@ -144,4 +158,4 @@ The skew schedule (skew_schedule.csv) has one row for each scheduled clock
 pin and group of paths that it serves: its planned offset, which the clock
 tree hook reads from constraints/skew_plan.csv, and the routed offset and the
 setup slack as built and with the pin balanced, which
-scripts/skew_schedule.tcl wrote from the routed database of run 019.
+scripts/skew_schedule.tcl wrote from the routed database of run 021.
