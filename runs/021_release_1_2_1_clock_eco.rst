@@ -1,6 +1,6 @@
-====================================================
-Run 021: Release 1.2.1, clock split on the routed block
-====================================================
+=========================================================
+ Run 021: Release 1.2.1, clock split on the routed block
+=========================================================
 
 Run 021 mends the clock tree of run 020's routed block by a scripted ECO
 and signs the block off. The RTL, synthesis, floorplan, placement, clock

@@ -84,7 +84,7 @@ target. runs/README.rst lists every run.
 | Frozen base, ECO route | release 1.1 only | no frozen check; the finishing stage's ECO added 2 clock buffers and 56 hold buffers, and routed 4 and 104 touched nets alone, 0 markers (188 s and 203 s) | - | frozen 5 of 5; 356 cells added, 0 removed, resized or moved; 489 nets routed, 0 markers, 834 s |
 | Release bars | `--release` gives SIGNOFF PASS | SIGNOFF PASS, 28 passed, record 16 of 16 (8dbd84d; rtl 6 of 6 in 1,829 s, bench runs 26.2 s) | SIGNOFF PASS, 28 passed, record 16 of 16 (85c49c5; the first run at 6e34cef with patience 4 failed rtl) | SIGNOFF PASS, 29 passed |
 | Hand-off views | read-back check passes | HANDOFF_CHECK PASS: 0 of 124 model figures outside 5.0 ps of flat timing (largest 0.01 ps), LEF and GDS pins equal; spoiled views fail (`make handoff`, 8dbd84d; skew schedule of run 021 copied in after it) | HANDOFF_CHECK PASS: 0 of 124 model figures outside 5.0 ps of flat timing (largest 0.01 ps), LEF and GDS pins equal; spoiled views fail (`make handoff`, 6e34cef) | 0 of 124 outside 5.0 ps (`make handoff-eco`, run 017) |
-| CI time | about 20 minutes | not yet run on the commits of run 021 | 26 min 26 s, 6 of 6 steps, fresh clone of e018d6f with an empty HOME, alone (global placement 23 min 51 s of it); 21 min 48 s at ad90c80, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone |
+| CI time | about 20 minutes | 16 min 57 s, 6 of 6 steps, fresh clone of 6480a13 with an empty HOME, alone (bench runs 25.9 s) | 26 min 26 s, 6 of 6 steps, fresh clone of e018d6f with an empty HOME, alone (global placement 23 min 51 s of it); 21 min 48 s at ad90c80, at nice 19 beside run 019 | 17 min 54 s, 7 of 7 steps (99ec3b6), alone |
 
 ## Closed and open
 
@@ -133,6 +133,10 @@ Closed:
 - `make signoff` builds and signs off the base alone, and its sign-off step
   passes only on the line `SIGNOFF PASS` (a saved open log must fail, in
   make check).
+- Release 1.2.1 (run 021): run 020's clean-clone build, finished by the
+  clock split and hold ECO of the finishing stage, with `SIGNOFF PASS` in
+  `make signoff`, under the release bars, and with its hand-off views and
+  read-back check (runs/RELEASE_1.2.1.rst).
 - Releases 1.2 (run 019), 1.1 (run 017) and 1.0.1 (run 014), each from one
   `make signoff` in a clean clone with `SIGNOFF PASS`, under the release
   bars, and with their hand-off views and read-back checks
@@ -147,13 +151,15 @@ Open:
   alone and 31.6 s in CI of ad90c80. The two new tests of 7e043c8 added
   about 9 s, and restart_trip (ebc2c0c) about 2 to 2.6 s: 33.1 s inside run
   020's sign-off run, 36.8 s in CI of e7a8e2e, and 42.7 and 51.0 s in two
-  bench runs beside other work; 28.2 s inside run 021's sign-off run.
-- CI takes 21 to 27 minutes against its aim of 20: 26 min 26 s alone at
-  e018d6f, 21 min 48 s at nice 19 at ad90c80 and 20 min 48 s alone at
-  e7a8e2e. Synthesis, floorplan and global placement of the full block
-  take 18 to 24 minutes of it, beside the bench, mutants and coverage.
+  bench runs beside other work; 28.2 s inside run 021's sign-off run, 26.2 s
+  in its release run and 25.9 s in CI of 6480a13.
+- CI takes 17 to 27 minutes against its aim of 20: 26 min 26 s alone at
+  e018d6f, 21 min 48 s at nice 19 at ad90c80, 20 min 48 s alone at
+  e7a8e2e and 16 min 57 s alone at 6480a13. Synthesis, floorplan and
+  global placement of the full block take 15 to 24 minutes of it, beside
+  the bench, mutants and coverage.
 - The sign-off command's rtl check passed in run 021's full run (1,922 s)
-  and in two of release 1.2's three, but in run 020's full run and in the
+  and its release run (1,829 s), and in two of release 1.2's three, but in run 020's full run and in the
   first release run of release 1.2 it turned to its optimised reading of
   the RTL, after 2,170 s and about 2,470 s, and failed on unpaired register
   names, although it passed alone on the same build in 185 s. How the
@@ -222,7 +228,7 @@ on this machine (15 cores, 47 GB) in runs 014 to 021.
 
 | Command | What it does | Time, memory |
 |---|---|---|
-| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 26 min 26 s alone (e018d6f), 21 min 48 s at nice 19 beside run 019 (ad90c80), 9 GB |
+| `bash .ci/run` | the test command of CI: installs what it uses, then `make ci` | 26 min 26 s alone (e018d6f), 21 min 48 s at nice 19 beside run 019 (ad90c80), 16 min 57 s alone (6480a13), 9 GB |
 | `make ci` | `signoff run --only lock,design,bench,mutants` and `--only coverage` and the four-state check of the RTL beside the flow through global placement, then the placed-design and floorplan checks (with the spoiled input that must fail), the ECO patch reader check and `signoff run --early` on the legalized global placement | as above |
 | `make signoff THREADS=10` | the block from synthesis to GDS into build/flow (detailed route and the ECO's routes at most 6 threads; the finishing stage's ECO of clock splits and hold buffers on the routed block), then `signoff run signoff/txnc.toml` beside the project's steps: routed checks (with the spoiled inputs), skew schedule, scan shift simulation, and the four-state check on the synthesized and the routed netlist. `--record` is passed only when runs/signoff.csv has no row of the level | base to GDS 3 h 32 min and 42.8 GB in detailed route, then the sign-off step in 52 min (run 019); the finishing stage with its clock split and hold buffers 39 min and the sign-off step 41 min (run 021) |
 | `make place`, `make grt`, `make gds` | the flow up to placement, global route or GDS. Each stage is redone when the content of its inputs changes (checksums in build/flow/stamps), not their dates | as in the row above |
